@@ -1,0 +1,380 @@
+==================================
+musoma-wmr interface specification
+==================================
+
+The engine talks to the rest of the chip over three AXI4-Streams on clk
+(queries in, results out, shard loads in) and a register ring on ring_clk.
+Every tile has matching ports on its south edge, which the top drives over
+registered hops. A stream beat moves at a rising edge of clk when its
+valid and ready are both high. The streams carry no TKEEP, and only the
+load stream carries TLAST.
+
+Engine ports
+============
+
+Every engine port is registered next to its pin. The three ready outputs
+are the exception. Each is a register ANDed with the raw reset pin of its
+domain, so it falls as soon as that reset is asserted.
+
+===============  ===  =====  ========  =========================================
+Port             Dir  Width  Clock     Description
+===============  ===  =====  ========  =========================================
+clk              in   1                Core clock
+rst_n            in   1                Core reset, active low, asserted
+                                       asynchronously
+ring_clk         in   1                Ring clock, asynchronous to clk
+ring_rst_n       in   1                Ring reset, active low, asserted
+                                       asynchronously
+q_tvalid         in   1      clk       Query beat valid
+q_tready         out  1      clk       Query beat ready (register AND rst_n)
+q_tdata          in   256    clk       Four query lanes, lane j in bits
+                                       64j+63:64j
+r_tvalid         out  1      clk       Result beat valid
+r_tready         in   1      clk       Result beat ready
+r_tdata          out  256    clk       Four result lanes, as for q_tdata
+ld_tvalid        in   1      clk       Load beat valid
+ld_tready        out  1      clk       Load beat ready (register AND rst_n)
+ld_tdata         in   64     clk       Load beat
+ld_tlast         in   1      clk       Last beat of a load packet
+ring_in_valid    in   1      ring_clk  Ring request valid
+ring_in_ready    out  1      ring_clk  Ring request ready (register AND
+                                       ring_rst_n)
+ring_in_data     in   48     ring_clk  Ring request packet
+ring_out_valid   out  1      ring_clk  Ring response valid, one cycle a
+                                       response, no ready
+ring_out_data    out  48     ring_clk  Ring response packet
+scan_en          in   1                Scan enable
+test_mode        in   1                Test mode
+scan_in          in   27     clk,      Chain inputs
+                             ring_clk
+scan_out         out  27     clk,      Chain outputs, zero in the RTL until
+                             ring_clk  the chains are stitched
+===============  ===  =====  ========  =========================================
+
+Scan chain index 4k+j is chain j of tile k (k from 0 to 5, j from 0 to
+3). Indices 24 and 25 are the top's chains on clk, and index 26 is its
+chain on ring_clk.
+
+Query stream
+============
+
+A query beat holds four 64-bit lanes.
+
+=======  ======================================================
+Bits     Query lane field
+=======  ======================================================
+63       Lane valid
+62       Op: 0 rank, 1 access
+61:59    Tile, 0 to 7
+58:48    Reserved, ignored
+47:32    Tag
+31:24    Symbol c for rank, ignored for access
+23:15    Reserved, ignored
+14:0     Position i
+=======  ======================================================
+
+A beat with q_tvalid high is accepted as a whole, with all its valid
+lanes, or not at all. A beat whose lanes are all invalid is accepted and
+produces nothing. Every accepted valid lane gets exactly one result.
+
+Result stream
+=============
+
+=======  ======================================================
+Bits     Result lane field
+=======  ======================================================
+63       Lane valid
+62       Op, as in the query
+61:59    Tile, as in the query (6 or 7 for a TILE error)
+58:51    Zero
+50:48    Status
+47:32    Tag, as in the query
+31:24    Symbol c as in the query for rank, zero for access
+23:15    Zero
+14:0     Value: rank(c, i) from 0 to 16,384, or the accessed symbol
+         in bits 7:0 with the upper bits zero. Zero on any error.
+=======  ======================================================
+
+======  =========  ====================================================
+Status  Name       Meaning
+======  =========  ====================================================
+0       OK         Answered from a complete image
+1       POSITION   Rank with i above 16,384, or access with i above
+                   16,383
+2       TILE       Tile field 6 or 7
+3       UNLOADED   The tile held no complete image when the query was
+                   admitted
+======  =========  ====================================================
+
+When several statuses apply, TILE is given before UNLOADED and UNLOADED
+before POSITION. Statuses 4 to 7 are never sent.
+
+A result beat carries up to four results, packed from lane 0 upward.
+Lanes without a result have bit 63 clear and are zero throughout.
+r_tvalid is high only when at least one lane is valid. Results come out of
+order, and the tag identifies them. The results of one tile leave in the
+order in which its result port picked them.
+
+Load stream
+===========
+
+A load packet is a header beat followed by data beats up to the beat with
+ld_tlast. The first beat of the stream, the first beat after every TLAST
+and the first beat after a core reset are headers.
+
+=======  ======================================================
+Bits     Header field
+=======  ======================================================
+63:58    Tile mask, bit t for tile t
+57:56    Region: 0 bit words, 1 running counts, 2 zero counts,
+         3 start table
+55       Final: this packet completes the image
+54:11    Reserved, ignored
+10:0     Address of the first data beat
+=======  ======================================================
+
+Data beat a of a packet has beat address first + a, without wrapping.
+
+======  ==========  =====  ============================================
+Region  Content     Beats  Beat layout
+======  ==========  =====  ============================================
+0       Bit words   2,048  B_l.word[w] in bits 63:0, with l = a[10:8]
+                           and w = a[7:0]
+1       Counts      512    Field k (bits 16k+15:16k) holds
+                           count_before for entry e = 4a + k, with
+                           l = e[10:8] and w = e[7:0], in bits 13:0
+2       Zero        2      Field k holds Z_(4a+k) in bits 14:0
+        counts
+3       Start       64     Field k holds start[4a+k] in bits 14:0
+        table
+======  ==========  =====  ============================================
+
+Unused bits of a field are ignored. A beat whose address lies past the
+end of its region is consumed and discarded. A header with ld_tlast is a
+packet without data. A header with mask 0 is consumed with its whole
+packet and changes nothing. The loaded flag of each tile follows the rules
+of the design specification, section Loaded flag. A header-only packet
+with the final bit set therefore marks its tiles loaded with the contents
+that they already hold.
+
+The engine accepts a beat only when every tile named by the current packet
+has room for it, so one busy tile holds the whole stream.
+
+Register ring
+=============
+
+The ring carries one 48-bit packet format in both directions.
+
+=======  ======================================================
+Bits     Ring packet field
+=======  ======================================================
+47       Response: 0 request, 1 response
+46       Write
+45:44    Status of a response: 0 OK, 1 CORE_RESET, 2 NO_TARGET
+43:40    Target: 0 top, 1 to 6 tile 0 to 5, 7 to 15 no target
+39:32    Register address
+31:0     Write data in a write request, read data in a read
+         response, zero in a write response
+=======  ======================================================
+
+A request moves in at a rising edge of ring_clk when ring_in_valid and
+ring_in_ready are both high. Only one request is outstanding at a time.
+ring_in_ready is low from the accepted request until its response has
+left on ring_out, and during the ring reset and its synchronizer. A
+response is on ring_out for one ring_clk cycle with ring_out_valid high,
+and the receiver must take it then. It echoes the request's write bit,
+target and address.
+
+Every request gets exactly one response, unless a ring reset drops it.
+The status is NO_TARGET for targets 7 to 15, also while the core is in
+reset, because such a request never reaches the core domain. A request for
+targets 0 to 6 is answered CORE_RESET while the ring domain's copy of the
+core reset is asserted, and OK otherwise.
+
+Top registers (target 0)
+------------------------
+
+=======  ========  ======  ===========================================
+Address  Name      Access  Content
+=======  ========  ======  ===========================================
+0x00     ID        R       0x574D5201
+0x10     MIRROR    R/W     Reserved for shard mirroring. Reads zero and
+                           ignores writes in the base revision. In the
+                           mirroring revision, bits 0, 1 and 2 enable
+                           the tile pairs 0 and 1, 2 and 3, and 4 and 5.
+other              R       Zero, writes ignored, status OK
+=======  ========  ======  ===========================================
+
+Tile registers (targets 1 to 6)
+-------------------------------
+
+=======  ========  ======  ===========================================
+Address  Name      Access  Content
+=======  ========  ======  ===========================================
+0x00     STATUS    R       Bit 0 loaded. Bit 1 loading, from a header
+                           taken to its TLAST. Bit 2 idle, no context
+                           busy. Other bits zero.
+0x01     ANSWERED  R       Results sent by the tile since reset, 32
+                           bits, wrapping
+0x02     STEPS     R       Level steps granted in the tile since reset,
+                           32 bits, wrapping
+other              R       Zero
+=======  ========  ======  ===========================================
+
+Writes to tile registers are ignored and answered OK. Error results count
+in ANSWERED and take no steps, so an idle tile's STEPS is eight times the
+OK results it sent since reset. Results for tiles 6 and 7 count in tile
+0.
+
+Tile ports
+==========
+
+Every tile input is registered at the tile's edge, and every output comes
+from a register. The tile's rst_n is synchronous to clk.
+
+===========  ===  =====  ==================================================
+Port         Dir  Width  Description
+===========  ===  =====  ==================================================
+clk          in   1      Core clock
+rst_n        in   1      Core reset, from the spine's reset stages
+tq_valid     in   1      One query a cycle
+tq_data      in   64     Query lane, bit 63 ignored
+tq_credit    out  1      One pulse for each query admitted into a context
+tr_valid     out  1      One result a cycle
+tr_data      out  64     Result lane, bit 63 set
+tr_credit    in   1      One pulse for each result FIFO entry freed in the
+                         top
+tl_valid     in   1      Load beat valid
+tl_data      in   64     Load beat
+tl_last      in   1      Last beat of a packet
+tl_header    in   1      The beat is a header
+tl_credit    out  1      One pulse for each load beat consumed
+rg_valid     in   1      Register request, one cycle
+rg_write     in   1      Write
+rg_addr      in   8      Register address
+rg_wdata     in   32     Write data
+rg_ack       out  1      One-cycle answer, exactly two cycles after
+                         rg_valid at the pin, for reads and writes
+rg_rdata     out  32     Read data with rg_ack
+scan_en      in   1      Scan enable
+test_mode    in   1      Test mode
+scan_in      in   4      Chain inputs
+scan_out     out  4      Chain outputs, zero in the RTL
+===========  ===  =====  ==================================================
+
+A tile sends a result only while it holds a result credit, and the top
+sends a query or a load beat only while it holds the matching credit. The
+credit counts are given in the design specification, section Hops and
+credits, and the tile's timing in section Cycle rules.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address
+or resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Several lanes of one beat for one tile
+     - The beat is accepted only if that tile's queue has room for all of
+       them. They enter the queue in lane order and are admitted in that
+       order. Their results can leave in any order.
+   * - Lanes for tiles 6 or 7 beside lanes for tile 0
+     - All are charged to tile 0 and enter its queue in lane order.
+   * - Several contexts requesting one bank
+     - One grant a bank a cycle, in the round-robin order of the design
+       specification.
+   * - Two banks returning to one context
+     - Cannot happen. A context raises one request bit, which is cleared
+       on its grant, and raises the next only after its step has
+       returned, so it has at most one step in flight.
+   * - Admission and the result port on one context
+     - Cannot happen in one cycle. Both read the state at the start of
+       the cycle, and a context freed in cycle t is admitted into in t+1
+       at the earliest.
+   * - Results of several tiles at the collector
+     - Up to four a beat, in the collector's round robin. The others wait
+       in their FIFOs, and results of different tiles are in no fixed
+       order.
+   * - A load and queries at one tile
+     - A header at the head of the load buffer blocks admission. Queries
+       admitted before it are answered from the old image, because the
+       header is taken only when every context is idle. Queries admitted
+       after the TLAST of a final packet see the new image. Queries
+       admitted between the packets of one image get UNLOADED.
+   * - Queries waiting for a loading tile
+     - They wait in the tile's input buffer and spine queue. Once these
+       are full, a beat with a lane for that tile is held at the head,
+       which stops queries to every tile until the load ends.
+   * - Queries for tiles 6 and 7 while tile 0 loads
+     - They wait behind tile 0's load, like queries for tile 0.
+   * - A load beat for several tiles
+     - Accepted when every named tile has a loader credit. A tile with
+       busy contexts holds the stream for all of them.
+   * - Loader writes and bank steps
+     - Cannot meet. No step is in flight while a tile writes its
+       memories, zero counts or start table.
+   * - Error queries
+     - They take a context and the ordinary result path, with no step.
+       They count in ANSWERED but not in STEPS.
+   * - Ring reads and core traffic
+     - A tile register is read in one core cycle, whose place in the
+       traffic is free. ANSWERED and STEPS read between their values
+       when the request was sent and when the response left.
+   * - Ring writes and core traffic
+     - No register that a write changes affects queries, loads or grants
+       in the base revision.
+   * - Two ring requests
+     - Cannot meet, because one request is outstanding at a time.
+   * - Ring access during a core reset
+     - One response, OK if the access completed before the reset reached
+       the ring node, otherwise CORE_RESET. An access answered CORE_RESET
+       leaves no effect after the reset.
+
+Resets at the ports
+===================
+
+Both resets are asserted asynchronously. The minimum lengths and the
+outcome inside the engine are given in the design specification, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Outcome
+   * - q_*
+     - q_tready is low while rst_n is low, so no beat is accepted in
+       reset. Queries accepted before the reset get no result. q_tready
+       rises once the top has left reset (about six clk edges after
+       rst_n rises), and a beat offered in the first cycle after the
+       reset is then accepted normally.
+   * - r_*
+     - The reset reaches the collector through the synchronizer and three
+       stages. Until then, for at most four clk edges after rst_n falls,
+       a result beat can still be offered, and a beat taken then carries
+       a genuine result. After that r_tvalid is low until new results
+       arrive.
+   * - ld_*
+     - ld_tready is low while rst_n is low. A packet in progress is
+       dropped, every tile is unloaded, and the first beat accepted after
+       the reset is taken as a header.
+   * - ring_in_*
+     - ring_in_ready is low while ring_rst_n is low and until its
+       synchronizer releases. A request accepted before a ring reset gets
+       no response. A core reset does not lower ring_in_ready.
+   * - ring_out_*
+     - A response in flight is lost in a ring reset, and ring_out_valid
+       is low from the first ring_clk edge after ring_rst_n falls.
+   * - tile ports
+     - The top and all six tiles enter and leave reset in the same
+       cycle. A transfer on a tile port in that cycle is dropped on both
+       sides, and the credit counters on both sides restart together.
+   * - rg_*
+     - A register access in flight in the core domain is dropped, and
+       the ring node answers CORE_RESET.

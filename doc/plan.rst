@@ -1,0 +1,662 @@
+===============================
+musoma-wmr design specification
+===============================
+
+musoma-wmr is the wavelet-matrix rank and access engine of the genomic and
+log search accelerator, which carries four of them. It answers rank(c, i)
+and access(i) over shards of 8-bit symbols (log-token bytes or nucleotide
+4-mers). Six identical tiles hold one shard of 16,384 symbols each. A
+dispatcher takes up to four queries a cycle from a 256-bit AXI4-Stream, and
+a collector returns tagged results, out of order, on a second 256-bit
+stream. A 64-bit stream loads the shards, and a register ring on its own
+clock reads status and counters. The engine is built on ASAP7 for 1.11 GHz
+at the SS corner (0.63 V, 100 C).
+
+Ports, stream formats and registers are given in the interface
+specification, together with the outcome wherever two requests can meet.
+
+Function
+========
+
+Wavelet matrix
+--------------
+
+A shard S[0..16383] is kept as eight bit levels, with level 0 for the most
+significant bit. Level 0 takes the symbols in shard order. B_l[j] is bit
+7-l of the j-th symbol in the order of level l, and Z_l is the number of
+zeros in B_l. The order of level l+1 is that of level l, stably partitioned
+with the zeros first. start[c] is the first position of symbol c in the
+order that follows level 7. It is defined for absent symbols too, as the
+position where their group would begin.
+
+Each level is stored as 256 words of 64 bits, and bit j of word w is
+B_l[64w + j]. count_before[l][w] is the number of ones in B_l[0 .. 64w-1].
+The host computes the whole image (bit words, counts, zero counts and the
+start table) and the loader writes it.
+
+Level step
+----------
+
+A query starts at level 0 with p = i. At each level it reads one word and
+one count and forms its next position::
+
+    word   = min(p >> 6, 255)
+    offset = p - 64 * word
+    ones   = count_before[l][word] + popcount(B_l.word[word] & mask(offset))
+    b      = bit 7-l of c                 (rank)
+             bit offset of B_l.word[word] (access)
+    p'     = b ? Z_l + ones : p - ones
+
+mask(offset) has bits 0 to offset-1 set. The offset is 7 bits wide
+because rank accepts p = 16,384. That position is read as word 255 with
+offset 64, so all 64 bits of the word are counted and ones is the level's
+total. An access position is at most 16,383 at every level, so its offset
+stays below 64 and the bit b always exists.
+
+After level 7 the answers are:
+
+- rank(c, i) = p8 - start[c], in the range 0 to 16,384
+- access(i) = b_0 b_1 ... b_7, with b_0 as bit 7 of the symbol
+
+Errors
+------
+
+A query for tile 6 or 7, for a tile without a complete image, or with a
+position out of range is answered with an error status and takes no level
+step. The statuses and their order are given in the interface
+specification, section Result stream. Queries for tiles 6 and 7 are
+charged to tile 0, which answers them at admission.
+
+Tile
+====
+
+Memories
+--------
+
+Each tile has eight banks. A bank holds one fakeram_256x64 for bit words
+and one fakeram7_256x32 for counts, both behind the wmr_bank_memory
+wrapper. A tile therefore holds 16 macros and the engine 96.
+
+Word w of level l is kept in bank (w + l) mod 8, at row {l, w[7:3]}. For
+one bank and one level the low three bits of w are fixed, so each level
+takes 32 rows of every bank and the eight levels fill all 256 rows.
+Consecutive words of a level fall in consecutive banks, and the same word
+index moves one bank on from each level to the next. The count macro holds
+count_before in bits 13:0, with bits 31:14 zero. Fourteen bits suffice
+because a count reaches at most 255 x 64 = 16,320.
+
+Every bank pipeline keeps its own copy of Z_0 to Z_7 in 15-bit registers,
+and the loader writes all eight copies at once. Stage A then needs nothing
+from the hub. The start table (256 entries of 15 bits) is held in
+registers in the result port.
+
+The macros come with typical Liberty only, so their timing is derated by
+10% and every figure here that rests on it is marked as an estimate. We
+simulate them with our own models, because the kit's models OR a write
+into the old data and drive X after a cycle without a read.
+
+Contexts
+--------
+
+A tile holds CONTEXTS query contexts, 40 by default. The supported range
+is 16 to 48, and every size in the tile follows from the parameter. A
+context is IDLE (free), REQUEST (one request bit raised to one bank), STEP
+(granted and in a bank pipeline) or DONE (result waiting).
+
+The request bits are a one-hot register per context (request[i][7:0]).
+The request and state bits run on the ungated clock. The fields (op, tile,
+tag, symbol, position, level, status and access bits) sit behind the
+context's clock gate.
+
+Step pipeline
+-------------
+
+Every bank runs the same six-stage step. Cycle g is the grant.
+
+=====  =====  ==========================================================
+Cycle  Stage  Work
+=====  =====  ==========================================================
+g      G      Arbitration. The grant is registered, and the winner's
+              request is cleared and its state set to STEP.
+g+1    X      The winner's row, offset, bit, position, level and op are
+              muxed in the hub and registered at the bank.
+g+2    M      The address is presented to both macros.
+g+3    P      The word is masked and counted, and the access bit and the
+              count are registered.
+g+4    A      The next position is formed, with Z_l added on a one bit.
+g+5    R      The result crosses the return crossbar, and the context is
+              updated at the end of the cycle.
+=====  =====  ==========================================================
+
+At the end of g+5 the context takes p', level + 1 and the access bit.
+After level 7 it becomes DONE with status OK. Otherwise it returns to
+REQUEST with the request bit of its next bank, visible in cycle g+6. A
+context therefore requests again exactly six cycles after its grant, and
+it never has more than one step in flight.
+
+Cycle rules
+-----------
+
+These rules make every bank's grant trace predictable, and the reference
+model follows them cycle for cycle. Cycle t is the cycle after clock edge
+t, and "at the end of t" means edge t+1. Admission and the result port
+both look at the state flops as they are at the start of the cycle.
+
+- **Input.** A query on tq_valid in cycle t is in the tile's input
+  register in t+1 and in the 8-entry input buffer in t+2. It can be
+  admitted in t+2 at the earliest.
+- **Admission.** In cycle t, if the input buffer is not empty, no load
+  blocks admission and some context is IDLE, the head query enters the
+  lowest-numbered IDLE context, and tq_credit is high in t+1. A good query
+  is in REQUEST from t+1, at level 0 and position i, with its request bit
+  at bank min(i >> 6, 255) mod 8. An error query is DONE from t+1 with its
+  status.
+- **Arbitration.** In cycle g, bank k sees request[i][k] of every context.
+  The winner is the first requesting context at or after pointer[k],
+  counting cyclically over 0 to CONTEXTS-1. At the end of g, grant_valid[k]
+  is set, grant_context[k] takes the winner, pointer[k] takes winner + 1
+  modulo CONTEXTS, and the winner's request is cleared. Without a request,
+  grant_valid[k] is cleared and the pointer stays. The pointers reset to 0.
+- **Result port.** In cycle t, if the result credit count is above zero,
+  the first DONE context at or after the result pointer (cyclically) is
+  picked. At the end of t it becomes IDLE, the pointer takes winner + 1 and
+  the count falls by one. The start-table lookup and the subtraction take
+  cycle t+1, and the result is on tr_valid and tr_data in t+2. A tr_credit
+  pulse at the pin in cycle t raises the count at the end of t+1. The
+  result pointer resets to 0 and the count to 16.
+- **Reuse.** A context freed in cycle t can be admitted into in t+1 at the
+  earliest.
+- **Load.** A header at the head of the 4-entry load buffer blocks
+  admission from that cycle on. The tile takes it in the first cycle in
+  which every context is IDLE. Data beats are then consumed one a cycle as
+  they arrive, and admission resumes in the cycle after the TLAST beat is
+  consumed.
+
+The grant-trace harness reads two registers of instance u_hub in wmr_tile,
+whose names and meanings are fixed:
+
+- grant_valid[7:0], where bit k is set when bank k granted in the previous
+  cycle
+- grant_context[7:0][5:0], the context granted at bank k
+
+Loaded flag
+-----------
+
+Each tile has a loaded flag. Reset clears it, and so does every header
+that names the tile, in the cycle in which the tile takes that header. The
+TLAST beat of a packet whose header named the tile with the final bit set
+sets it again. A query admitted while the flag is clear is answered
+UNLOADED. An image loaded over several packets is therefore never used
+until its final packet has been written, and a query admitted between two
+of its packets gets UNLOADED, not an answer from a partial image. The host
+sends the packet with the final bit last.
+
+Throughput
+----------
+
+A context takes at most one step every six cycles, so a tile offers
+CONTEXTS/6 steps a cycle, capped at 8 by its banks. At 40 contexts that is
+6.67. On the uniform workload each tile must reach two-thirds of its
+ceiling::
+
+    40 / 6 x 2 / 3 = 4.44 steps a cycle = 0.556 queries a cycle per tile
+    6 x 0.556      = 3.33 rank queries a cycle per engine
+
+Both streams carry four lanes a beat, so neither limits this rate. With
+an admission cycle and a result cycle, a context turns over every
+8 x 6 + 2 = 50 cycles without contention, so 40 contexts give at most
+6.4 steps a cycle, and bank conflicts take part of the rest. The workload
+run gives the figure that counts.
+
+Clock gating
+------------
+
+A context's field gate opens on admission, step return, release and
+reset. A bank pipeline's gate opens on a valid step, a loader write to
+that bank, and reset. Every gate takes scan_en as its test enable. The
+request and state bits change on a grant, so they stay on the ungated
+clock, and the arbitration loop ends at ordinary flops.
+
+Top
+===
+
+Dispatcher and spine queues
+---------------------------
+
+The query stream enters at the west end through a pin register and a
+2-entry skid buffer, whose not-full register drives q_tready. The second
+entry takes the beat that the source can still send in the cycle after
+the ready falls.
+
+The four-wide credit check counts the valid lanes that each tile is
+charged (a lane for tile 6 or 7 is charged to tile 0) and accepts the head
+beat only if every count is at most that tile's free[t]. The free counters
+start at the queue depth, fall on acceptance and rise when the queue
+returns a credit. This is a one-cycle
+loop, so the counters and the check sit together at the west end, and
+only the queue storage and its credits travel along the spine. The design
+review estimated about 210 ps of margin in this loop, and 40 to 80 ps more
+for the mirroring revision.
+
+Each tile has a spine queue beside its column. A queue sends at most one
+query a cycle to its tile, over one register hop, while its tile credit
+counter is above zero. That counter starts at the tile's credit count and
+rises on tq_credit.
+
+Collector
+---------
+
+Each tile has a result FIFO at the west end. Whenever the output
+register is free or being taken, the collector visits the non-empty FIFOs
+cyclically from its pointer, takes one result from each of at most four,
+and sets the pointer to one past the last tile taken.
+
+Loader front end
+----------------
+
+The load stream enters at the east end through a pin register and a
+header decoder. A beat is accepted only when every tile that the current
+packet names holds a loader credit, and it is then broadcast to those
+tiles. The load source is reset with rst_n, so the first beat accepted
+after a core reset is always taken as a header.
+
+Register ring
+-------------
+
+The ring enters and leaves on the west edge and runs on ring_clk. Its
+nodes are the top node (target 0, and the NO_TARGET answer for targets 7
+to 15) followed by column nodes 0, 1 and 2, each serving tiles 2c and
+2c+1. Every hop is a register. A node that is addressed holds the packet,
+makes the access in the core domain over a four-phase handshake (see
+Crossings) and forwards the response. A node never raises its request
+while the synchronized acknowledge of the previous access is still high.
+Tiles are reached from their column node over the core-clock rg port.
+
+Hops and credits
+----------------
+
+Every hop is one register on clk, and c is the tile's column (see
+Floorplan, Engine).
+
+======================================  ===========  =========  ========================
+Path                                    Hops         Credits    Round trip (plan figure)
+======================================  ===========  =========  ========================
+Dispatcher to spine queue and back      c+1 each     16 a tile  8 cycles at column 2
+Spine queue to tile and back            1 each       8 a tile   6 cycles
+Tile to result FIFO and back            c+2 each     16 a tile  13 cycles at column 2
+Loader to tile and back                 3-c each     4 a tile   about 10 at column 0
+======================================  ===========  =========  ========================
+
+The depths follow from these round trips:
+
+- The tile input buffer turns a credit round in six cycles (hop, input
+  register, buffer, credit register, hop, counter), so 8 entries keep one
+  query a cycle flowing with two to spare. A tile needs only 0.556 a cycle.
+- A spine queue in column 2 needs 8 credits to cover its round trip at
+  one query a cycle, and 4 more for a full beat to one tile. We round the
+  12 up to 16, which also absorbs bursts while a tile is loading.
+- A result in column 2 leaves the tile two cycles after its pick and
+  crosses four hops each way, so 16 result credits keep one result a cycle
+  flowing from the farthest tiles.
+- Four loader credits do not cover the round trip to column 0, so a load
+  into column 0 runs at about 0.4 beats a cycle, and a full image (2,630
+  beats with headers) takes about 6,600 cycles. We accept this because
+  loads happen between workloads, and a deeper buffer would cost flops in
+  all six tiles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  =========  =========  =======  =======
+Clock     Port       func       shift    capture
+========  =========  =========  =======  =======
+clk       clk        0.9009 ns  10 ns    10 ns
+ring_clk  ring_clk   10 ns      10 ns    10 ns
+========  =========  =========  =======  =======
+
+The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps
+for hold, with 5% OCV derates on cells and nets and 10% on the macros.
+
+Crossings
+---------
+
+Every crossing sits behind wmr_sync2 or wmr_reset_sync. A ring node's
+request goes into the core domain, and its acknowledge comes back, each
+through wmr_sync2. The held address, write bit and write data stay stable
+while the request is high, and the read data stays in a core register
+while the acknowledge is high, so each is taken only after the
+synchronized handshake bit. The reset synchronizers are described below.
+
+Each crossing path is bounded by set_max_delay of one clk period that
+ignores clock latency, and its hold check is removed. A held field is
+loaded no later than its handshake bit rises, and that bit spends at least
+one clk period in its synchronizer, so the bound keeps the data ahead.
+
+The three ready outputs are each a register ANDed with the raw reset pin
+of their domain, next to the pin (q_tready and ld_tready with rst_n,
+ring_in_ready with ring_rst_n). The path from the reset pin is asynchronous
+and can only turn the ready off, so it is bounded by set_max_delay with
+its reason in the constraints. No multicycle path and no false path within
+one clock is planned.
+
+Resets
+------
+
+rst_n resets the core domain and ring_rst_n the ring domain. Both are
+active low and asserted asynchronously. Inside both levels the resets are
+synchronous, except in the reset synchronizers.
+
+- rst_n passes through wmr_reset_sync on clk and then three registered
+  stages, so the top and all six tiles leave reset in the same cycle.
+- rst_n also passes through a wmr_reset_sync of its own on ring_clk and
+  then two more plain ring_clk flops before the ring nodes use it as "core
+  in reset". The synchronizer asserts asynchronously, and the plain flops
+  make the assertion land on a ring_clk edge, so that no node takes it in
+  one flop and misses it in another and loses a response.
+- ring_rst_n passes through wmr_reset_sync on ring_clk to the ring logic.
+  The ring master outside the engine is reset with ring_rst_n.
+
+While the core-in-reset copy is asserted, every ring node drops its
+request, ignores the acknowledge and the read data, and answers an access
+to a core register with status CORE_RESET. The copy releases at least four
+ring_clk edges after rst_n rises, which is after the core side and the
+tiles have left reset.
+
+================  ===================  ======================================
+Reset             Minimum length       Outcome
+================  ===================  ======================================
+rst_n alone       16 clk cycles and    Every query, result and credit in the
+                  8 ring_clk cycles    core domain is dropped, and so is a
+                                       load packet in progress. Every shard
+                                       is marked unloaded, and the memory
+                                       contents are undefined until a full
+                                       reload. ANSWERED and STEPS return to
+                                       zero. The ring keeps running and
+                                       answers core registers with
+                                       CORE_RESET.
+ring_rst_n alone  8 ring_clk cycles    The ring access in flight is dropped
+                                       with the ring master. The core domain
+                                       and every core register are
+                                       unchanged, and queries and loads go
+                                       on.
+Both              Each its own         Both outcomes. From power-up this
+                                       brings the engine from any start
+                                       state to idle, with every tile
+                                       unloaded.
+================  ===================  ======================================
+
+The lengths are derived as follows.
+
+- **rst_n on clk.** The longest registered reset chain in the core domain
+  has two synchronizer edges and three stages, and a clock gate needs one
+  more edge to open on reset. That is about seven edges, and we double it
+  to 16 clk cycles.
+- **rst_n on ring_clk.** The core-in-reset copy reaches node logic at most
+  three ring_clk edges after rst_n falls (two plain flops and the node's
+  own register), and the node's request is low at the next. The core side
+  must still be in reset then, or it would take the stale request and make
+  an access that the ring has already answered with CORE_RESET. Four
+  ring_clk cycles are the minimum, and we double them to 8. At 100 MHz this
+  bound (80 ns) dominates the clk one.
+- **ring_rst_n.** The node's request falls within two ring_clk edges of
+  the assertion. The core side sees it after its two synchronizer edges and
+  drops its acknowledge, which must be low before the ring side's
+  acknowledge synchronizer leaves reset, or a new request could take a
+  stale acknowledge. That takes less than three ring_clk cycles, and we
+  round it up to 8.
+
+A ready output falls with its reset pin, so no port accepts a transfer
+while the logic behind it is in reset. The outcome at each port is given in
+the interface specification, section Resets at the ports.
+
+Modes and scan
+--------------
+
+The modes are func, shift and capture. scan_en and test_mode are held by
+case analysis in each mode (0 and 0 in func, 1 and 1 in shift, 0 and 1 in
+capture). In test mode each wmr_reset_sync passes its raw reset, so the
+flops behind it can be controlled from the tester.
+
+Scan uses SDFH flops, which have no asynchronous reset, so the RTL resets
+synchronously. Chains never mix clocks and never end on the
+first stage of a synchronizer. Each tile has four chains on clk. The top
+has two chains of its own on clk and one on ring_clk. Every chain has its
+own engine scan port (27 in all). The chains are stitched by location
+after the first global placement, so scan_out is zero in the RTL.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a square with all of its ports on the south edge, which faces
+the spine. The hub (contexts, arbiters and both crossbars) sits in the
+middle, because every arbiter sees every context and every bank returns to
+any context. The eight banks stand around it in a U: four along the north
+edge and two on each of the west and east edges. We number them around
+the U from the south end of the west side, across the north edge, to the
+south end of the east side, so that consecutive banks, which hold
+consecutive words of a level, are neighbours. Admission, the start table,
+the result port, the loader write path and the register port share a band
+along the south edge.
+
+A bank is a slice of its fakeram_256x64 (16.72 x 42 um) mirrored so that
+its pins face east, a channel for the step pipeline, and its
+fakeram7_256x32 (8.36 x 42 um) unmirrored with its pins facing west. Both
+pin edges face the channel. Macros keep R0 or MY only, so their M4 pins
+stay on a vertical edge. The channel is about 6 um wide, which makes a
+slice 31.08 um wide and four slices 124.3 um along the north edge. The
+channel holds the X, M, P and A registers, the popcount and about five
+hold buffers on every macro input. The macros' hold time is 50 ps, or
+55 ps after the derate, and a buffer gives 13 to 15 ps at the fast corner,
+so four or five are needed on each of the 116 inputs of a bank (estimate).
+
+The outline is sized for 56% utilization (cells, taps and macros over the
+core). The macros take 8 x (702.2 + 351.1) = 8,427 um². Both sides must be
+multiples of 8.64 um, the least common multiple of the 36, 48 and 64 nm
+track pitches and the 0.27 um row height, so that a mirrored copy lands on
+the same tracks and rows::
+
+    side = sqrt((A_cells + 8,427 um²) / 0.56)
+
+A 164.16 um square (19 grid steps) reaches 56% with 6,660 um² of standard
+cells, which is our plan figure for 50,000 cells. The design review
+counted 57 to 63% at 160 um before the clock tree and repair. The outline
+is set again from the first placement.
+
+One third of the tile's M6 tracks is kept free for buses that cross the
+engine, in three bands of one ninth of the height H each (H/9 to 2H/9,
+4H/9 to 5H/9 and 7H/9 to 8H/9). They are symmetric about the middle, so
+the mirrored copies keep them at the same place.
+
+The tile's 287 signal and clock ports sit on the south edge on vertical
+layers, M5 first. At four M5 tracks apart they take about 55 um. Queries
+and results are placed toward the west, clk and rst_n in the middle, and
+the load and register ports toward the east.
+
+Engine
+------
+
+Three tiles stand above and three below a horizontal spine of top logic.
+Tile k sits in column k >> 1 (0 is west) and row k & 1 (0 is north). The
+south row is mirrored about the x axis, so its ports face the spine and
+keep their west-to-east order, and tiles 0 and 1, 2 and 3, and 4 and 5
+face each other across it. The channels between tiles in a row are at most
+10 um. Query, result, ring and scan pins are on the west edge at the
+spine, and the loader pins on the east edge.
+
+The spine height is set by the west-edge pins. There are 675 of them (258
+for queries, 258 for results, 99 for the ring, 56 for scan and test, and
+four clocks and resets). Placed on every other M4 and M6 track, they need
+675 / (1 / 0.096 + 1 / 0.128) = 37 um of edge. We add margin for the buses
+along the spine (about 700 wires at the west end) and round to the grid,
+which gives 51.84 um. That height has about 1,890 M4 and M6 tracks, so
+pins use 71% of the alternate tracks and the buses about 37% of all of
+them. The top's 30,000 cells need only about 15% of the spine's area.
+
+With T the tile side, g the channel and S the spine::
+
+    width  = 3T + 2g = 3 x 164.16 + 2 x 5.76 = 504.00 um
+    height = 2T + S  = 2 x 164.16 + 51.84   = 380.16 um
+
+The channel of 5.76 um keeps the tiles on the 0.576 um grid of the top's
+vertical layers. These are plan figures and follow the tile outline once
+it is set. The M6 bands over each tile row stay free across the whole
+width, channels included. The dispatcher's credit logic at the west end of
+the spine is placed at a lower density, to leave room for the mirroring
+revision.
+
+Clock plan
+----------
+
+clk enters at the west end of the spine and runs without taps to the
+middle of the spine, at column 1. There it splits into mirror-image
+branches to the column 0 and column 2 taps and to the west and east port
+registers, so every top sink and every tile clock pin sees the same
+insertion by construction. Each column tap drives the clock pins of its
+two tiles (at the middle of each tile's spine edge) and that column's
+spine registers. The top's tree allows for the tiles' own insertion delay
+as their timing views give it. The port registers must arrive within the
+sign-off window around the mean arrival (5% of the period or 30 ps on
+ASAP7). A tapped trunk failed this window by far, as the design review
+showed. ring_clk has a small tree along the ring nodes.
+
+Power plan
+----------
+
+Tiles have M1 and M2 rails, M5 straps, and M6 straps outside the reserved
+bands, with their supply pins on M6. The engine adds M7, M8 and M9 straps,
+and its supply pins are on M9. The macros' M4 supply pins are joined to
+the grid.
+
+The 3% static drop is shared between the levels because their drops add.
+The tile takes 1.5% (9.45 mV at 0.63 V) and the engine above the tile pins
+the other 1.5%. The macros alone draw 8 x 1.5 mW + 8 x 0.9 mW = 19.2 mW a tile,
+or 30.5 mA at 0.63 V. The tile's analysis counts that and its own
+workload power. The engine's analysis loads each tile's supply pins with
+that tile's full workload power, macros included, and the reported total
+must contain all six tiles.
+
+Timing budgets
+--------------
+
+Every engine port is registered next to its pin. The port budgets count
+from the mean clock arrival at the registers.
+
+======================================  ============  ============
+Ports                                   Input         Output
+======================================  ============  ============
+q_* (func)                              450 ps        450 ps
+r_* (func)                              450 ps        450 ps
+ld_* (func)                             400 ps        400 ps
+ring_*                                  4.0 ns        4.0 ns
+scan and test ports (shift, capture)    40% of 10 ns  40% of 10 ns
+tile ports (func)                       450 ps        450 ps
+======================================  ============  ============
+
+Every tile input is registered at the tile's edge, and every tile output
+comes from a register. The spine hop register and the tile's edge register
+therefore split the 901 ps period about evenly, so each side gets 450 ps.
+
+The arbitration loop runs from the request flops through the 40-way round
+robin to the grant register and back to the request flops. The design
+review put it at about 694 ps of 901 ps at SS, once it ends at ungated
+flops. In stage P the macro's clock-to-output is 218 ps, or 240 ps after
+the derate, which leaves about 610 ps for the mask, the 64-bit popcount
+and the registers (estimate).
+
+Shard mirroring revision
+========================
+
+The mirroring change is a second revision, made as an ECO on the routed
+engine. Three bits of the top register MIRROR enable the tile pairs 0 and
+1, 2 and 3, and 4 and 5. For an enabled pair, a query addressed to either
+tile goes to the one whose spine queue has more free entries that cycle,
+and a tie goes to the addressed tile. Queries for tiles 6 and 7 are never
+redirected. The change adds about 120 gates and three flops to the credit
+check. The tiles and the engine's clock tree stay frozen, at most 250
+cells are added or moved, and the new flops join an existing clock leaf
+and scan chain. With the three bits at zero the revision behaves cycle
+for cycle like the base, where MIRROR reads zero and ignores writes.
+
+A ring write is the only asynchronous input to the grant traces, so the
+workload sets the mirroring bits while the engine is idle, and the
+grant-trace harness applies every core-side register write to the model
+in the cycle in which the RTL made it.
+
+Verification
+============
+
+The reference model is a cycle-exact C++ model of one tile, written from
+this specification and stepped once a clock with the tile's inputs. It
+predicts every bank's grant and every tile output, result values included.
+
+Testbench
+---------
+
+The self-checking engine testbench is written from this specification by
+an author other than the RTL's. It computes every expected answer from the
+random shard itself, by counting and indexing. Every accepted query must
+get exactly one result with the right tag, status and value, none may be
+duplicated or invented, and all must drain at the end. A run passes when
+its last line is BENCH PASS.
+
+===============  =========================================================
+Run              What it checks
+===============  =========================================================
+workload         Uniform random rank queries to every tile at full rate.
+                 It prints FIGURE contexts and FIGURE
+                 min_tile_steps_per_cycle (eight times the lowest tile's
+                 results a cycle), and its activity gives the power.
+edges            Positions 0, 16,383, 16,384 and 16,385, symbols 0 and 255.
+errors           Tiles 6 and 7, bad positions and an unloaded tile, under
+                 backpressure.
+stalls           Random gaps on all streams, partly valid beats, several
+                 lanes for one tile.
+loads            A second shard loaded while queries flow to every tile.
+core_reset       rst_n at its minimum length in mid-traffic and mid-load,
+                 an access in the first cycle after it, then a reload.
+ring_reset       ring_rst_n in mid ring access, an access right after it.
+both_resets      Both at their minimum lengths from a random start state
+                 and in mid-traffic.
+ring_core_reset  A core reset in each ring_clk phase of a ring access.
+reset_ready      Each reset asserted while its stream's valid is high.
+registers        Every ring register and target, one request at a time.
+===============  =========================================================
+
+The ring clock runs with a phase offset that changes from run to run, so
+the crossings are exercised at many phases. The tile step share that
+sign-off checks is min_tile_steps_per_cycle x 6 / contexts, and it must be
+at least 0.6667.
+
+Grant-trace harness
+-------------------
+
+The harness drives the engine RTL through a random load, a uniform rank
+and access workload with some r_tready backpressure, a second load, and a
+core reset in mid-traffic followed by a reload. Every cycle it feeds each
+tile's sampled inputs to that tile's model and compares every bank's grant
+(valid and context) and the tile outputs. Any mismatch fails the run. It
+runs for both revisions.
+
+Other checks
+------------
+
+Sign-off runs the testbench on the RTL and the netlists and covers the
+physical checks. Our own short scripts cover the rest:
+
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after
+  reset
+- flat timing across the tile and the engine
+- the targets that sign-off does not measure (SLVT share of at most 32%,
+  tile utilization of 56%, channels of at most 10 um, cell counts)
+- in CI, a check of the placed design and the flow settings against the
+  floorplan and scan plan (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers).
+
+The results of every run are kept in the run table, not in this document.
