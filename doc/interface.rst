@@ -12,9 +12,11 @@ load stream carries TLAST.
 Engine ports
 ============
 
-Every engine port is registered next to its pin. The three ready outputs
-are the exception. Each is a register ANDed with the raw reset pin of its
-domain, so it falls as soon as that reset is asserted.
+Every engine port is registered next to its pin, with two exceptions.
+r_tready goes to the collector without a register (see the design
+specification, section Collector). Each of the three ready outputs is a
+register ANDed with the raw reset pin of its domain, so it falls as soon
+as that reset is asserted.
 
 ===============  ===  =====  ========  =========================================
 Port             Dir  Width  Clock     Description
@@ -30,7 +32,8 @@ q_tready         out  1      clk       Query beat ready (register AND rst_n)
 q_tdata          in   256    clk       Four query lanes, lane j in bits
                                        64j+63:64j
 r_tvalid         out  1      clk       Result beat valid
-r_tready         in   1      clk       Result beat ready
+r_tready         in   1      clk       Result beat ready, not registered at
+                                       the pin
 r_tdata          out  256    clk       Four result lanes, as for q_tdata
 ld_tvalid        in   1      clk       Load beat valid
 ld_tready        out  1      clk       Load beat ready (register AND rst_n)
@@ -89,7 +92,8 @@ Bits     Result lane field
 58:51    Zero
 50:48    Status
 47:32    Tag, as in the query
-31:24    Symbol c as in the query for rank, zero for access
+31:24    Symbol c as in the query for rank, also on an error
+         result, and zero for access
 23:15    Zero
 14:0     Value: rank(c, i) from 0 to 16,384, or the accessed symbol
          in bits 7:0 with the upper bits zero. Zero on any error.
@@ -173,14 +177,13 @@ Bits     Ring packet field
 45:44    Status of a response: 0 OK, 1 CORE_RESET, 2 NO_TARGET
 43:40    Target: 0 top, 1 to 6 tile 0 to 5, 7 to 15 no target
 39:32    Register address
-31:0     Write data in a write request, read data in a read
-         response, zero in a write response
+31:0     Write data in a write request, read data in an OK read
+         response, zero in every other response that the engine
+         forms
 =======  ======================================================
 
 A request moves in at a rising edge of ring_clk when ring_in_valid and
-ring_in_ready are both high. Only one request is outstanding at a time.
-ring_in_ready is low from the accepted request until its response has
-left on ring_out, and during the ring reset and its synchronizer. A
+ring_in_ready are both high. Only one request is outstanding at a time. A
 response is on ring_out for one ring_clk cycle with ring_out_valid high,
 and the receiver must take it then. It echoes the request's write bit,
 target and address.
@@ -189,7 +192,22 @@ Every request gets exactly one response, unless a ring reset drops it.
 The status is NO_TARGET for targets 7 to 15, also while the core is in
 reset, because such a request never reaches the core domain. A request for
 targets 0 to 6 is answered CORE_RESET while the ring domain's copy of the
-core reset is asserted, and OK otherwise.
+core reset is asserted, and OK otherwise. A packet that enters with bit 47
+already set is passed through unchanged and counts as the response.
+
+For a request taken in ring_clk cycle k the timing is as follows.
+
+==================================  ==========================================
+Event                               Ring cycle
+==================================  ==========================================
+NO_TARGET response, or a packet     k+8 exactly
+with bit 47 set, on ring_out
+OK response for targets 0 to 6      About k+12, depending on the phase of clk
+CORE_RESET response                 k+8 to about k+12
+ring_in_ready high again            The cycle after ring_out_valid
+==================================  ==========================================
+
+ring_in_ready is also low during the ring reset and its synchronizer.
 
 Top registers (target 0)
 ------------------------
@@ -214,23 +232,26 @@ Address  Name      Access  Content
 0x00     STATUS    R       Bit 0 loaded. Bit 1 loading, from a header
                            taken to its TLAST. Bit 2 idle, no context
                            busy. Other bits zero.
-0x01     ANSWERED  R       Results sent by the tile since reset, 32
+0x01     ANSWERED  R       Cycles with tr_valid high since reset, 32
                            bits, wrapping
-0x02     STEPS     R       Level steps granted in the tile since reset,
-                           32 bits, wrapping
+0x02     STEPS     R       Grants of all eight banks since reset, added
+                           each cycle, 32 bits, wrapping
 other              R       Zero
 =======  ========  ======  ===========================================
 
-Writes to tile registers are ignored and answered OK. Error results count
-in ANSWERED and take no steps, so an idle tile's STEPS is eight times the
-OK results it sent since reset. Results for tiles 6 and 7 count in tile
-0.
+A read gives the state in the cycle in which the request is in the tile's
+input register. Writes to tile registers are ignored, and the tile answers
+them with rg_ack and zero data, so the ring answers OK. Error results
+count in ANSWERED and take no steps, so an idle tile's STEPS is eight
+times the OK results it sent since reset. Results for tiles 6 and 7 count
+in tile 0.
 
 Tile ports
 ==========
 
-Every tile input is registered at the tile's edge, and every output comes
-from a register. The tile's rst_n is synchronous to clk.
+Every tile input is registered at the tile's edge, rst_n included, and
+every output comes from a register. The tile's rst_n is synchronous to
+clk.
 
 ===========  ===  =====  ==================================================
 Port         Dir  Width  Description
@@ -264,8 +285,8 @@ scan_out     out  4      Chain outputs, zero in the RTL
 
 A tile sends a result only while it holds a result credit, and the top
 sends a query or a load beat only while it holds the matching credit. The
-credit counts are given in the design specification, section Hops and
-credits, and the tile's timing in section Cycle rules.
+credit counts are given in the design specification, section Latencies
+and credits, and the tile's timing in section Cycle rules.
 
 Where requests meet
 ===================
@@ -304,8 +325,9 @@ or resource, or says that the order is free.
      - A header at the head of the load buffer blocks admission. Queries
        admitted before it are answered from the old image, because the
        header is taken only when every context is idle. Queries admitted
-       after the TLAST of a final packet see the new image. Queries
-       admitted between the packets of one image get UNLOADED.
+       after the TLAST beat of a final packet has been consumed see the new
+       image. Queries admitted between the packets of one image get
+       UNLOADED.
    * - Queries waiting for a loading tile
      - They wait in the tile's input buffer and spine queue. Once these
        are full, a beat with a lane for that tile is held at the head,
@@ -351,30 +373,32 @@ Resets.
    * - q_*
      - q_tready is low while rst_n is low, so no beat is accepted in
        reset. Queries accepted before the reset get no result. q_tready
-       rises once the top has left reset (about six clk edges after
-       rst_n rises), and a beat offered in the first cycle after the
-       reset is then accepted normally.
+       rises after the sixth clk edge after rst_n rises, and a beat
+       offered in the first cycle after the reset is then accepted
+       normally.
    * - r_*
-     - The reset reaches the collector through the synchronizer and three
-       stages. Until then, for at most four clk edges after rst_n falls,
-       a result beat can still be offered, and a beat taken then carries
-       a genuine result. After that r_tvalid is low until new results
-       arrive.
+     - r_tvalid can stay high up to the second clk edge after rst_n
+       falls, and a beat taken up to that edge carries a genuine result.
+       After it r_tvalid is low until new results arrive.
    * - ld_*
-     - ld_tready is low while rst_n is low. A packet in progress is
-       dropped, every tile is unloaded, and the first beat accepted after
-       the reset is taken as a header.
+     - ld_tready is low while rst_n is low and rises after the sixth clk
+       edge after rst_n rises. A packet in progress is dropped, every tile
+       is unloaded, and the first beat accepted after the reset is taken
+       as a header.
    * - ring_in_*
-     - ring_in_ready is low while ring_rst_n is low and until its
-       synchronizer releases. A request accepted before a ring reset gets
-       no response. A core reset does not lower ring_in_ready.
+     - ring_in_ready is low while ring_rst_n is low and rises after the
+       third ring_clk edge after ring_rst_n rises. A request accepted
+       before a ring reset gets no response. A core reset does not lower
+       ring_in_ready.
    * - ring_out_*
      - A response in flight is lost in a ring reset, and ring_out_valid
        is low from the first ring_clk edge after ring_rst_n falls.
    * - tile ports
-     - The top and all six tiles enter and leave reset in the same
-       cycle. A transfer on a tile port in that cycle is dropped on both
-       sides, and the credit counters on both sides restart together.
+     - The reset reaches the top units and all six tile pins on the same
+       edge, and each tile registers it like any other input. A transfer
+       on a tile port in flight is dropped on both sides, and the credit
+       counters on both sides restart from their reset values.
    * - rg_*
      - A register access in flight in the core domain is dropped, and
-       the ring node answers CORE_RESET.
+       the ring node answers CORE_RESET. A request taken 10 or more
+       ring_clk cycles after rst_n rises is answered OK again.

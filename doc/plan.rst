@@ -12,8 +12,9 @@ stream. A 64-bit stream loads the shards, and a register ring on its own
 clock reads status and counters. The engine is built on ASAP7 for 1.11 GHz
 at the SS corner (0.63 V, 100 C).
 
-Ports, stream formats and registers are given in the interface
-specification, together with the outcome wherever two requests can meet.
+Ports, stream formats, registers and the outcome wherever two requests
+can meet are given in the interface specification. What the chip must
+provide around the engine is given in the integration notes.
 
 Function
 ========
@@ -55,7 +56,9 @@ stays below 64 and the bit b always exists.
 
 After level 7 the answers are:
 
-- rank(c, i) = p8 - start[c], in the range 0 to 16,384
+- rank(c, i) = (p8 - start[c]) mod 2^15, from 0 to 16,384 for a consistent
+  image (a start table that does not match its levels gives a wrapped value
+  with status OK)
 - access(i) = b_0 b_1 ... b_7, with b_0 as bit 7 of the symbol
 
 Errors
@@ -104,29 +107,28 @@ context is IDLE (free), REQUEST (one request bit raised to one bank), STEP
 (granted and in a bank pipeline) or DONE (result waiting).
 
 The request bits are a one-hot register per context (request[i][7:0]).
-The request and state bits run on the ungated clock. The fields (op, tile,
-tag, symbol, position, level, status and access bits) sit behind the
-context's clock gate.
+The fields (op, tile, tag, symbol, position, level, status and access
+bits) sit behind the context's clock gate.
 
 Step pipeline
 -------------
 
 Every bank runs the same six-stage step. Cycle g is the grant.
 
-=====  =====  ==========================================================
+=====  =====  ===========================================================================
 Cycle  Stage  Work
-=====  =====  ==========================================================
-g      G      Arbitration. The grant is registered, and the winner's
-              request is cleared and its state set to STEP.
-g+1    X      The winner's row, offset, bit, position, level and op are
-              muxed in the hub and registered at the bank.
+=====  =====  ===========================================================================
+g      G      Arbitration. The grant is registered, and the winner's request is cleared
+              and its state set to STEP.
+g+1    X      The winner's row, offset, bit, position, level and op are muxed in the hub
+              and registered at the bank.
 g+2    M      The address is presented to both macros.
-g+3    P      The word is masked and counted, and the access bit and the
-              count are registered.
+g+3    P      The word is masked and counted, and the access bit and the count are
+              registered.
 g+4    A      The next position is formed, with Z_l added on a one bit.
-g+5    R      The result crosses the return crossbar, and the context is
-              updated at the end of the cycle.
-=====  =====  ==========================================================
+g+5    R      The result crosses the return crossbar, and the context is updated at the
+              end of the cycle.
+=====  =====  ===========================================================================
 
 At the end of g+5 the context takes p', level + 1 and the access bit.
 After level 7 it becomes DONE with status OK. Otherwise it returns to
@@ -142,6 +144,9 @@ model follows them cycle for cycle. Cycle t is the cycle after clock edge
 t, and "at the end of t" means edge t+1. Admission and the result port
 both look at the state flops as they are at the start of the cycle.
 
+- **Reset.** The tile registers rst_n at its edge like every other input.
+  Its state is cleared at the second clock edge after its rst_n pin falls,
+  and it runs again from the second edge after the pin rises.
 - **Input.** A query on tq_valid in cycle t is in the tile's input
   register in t+1 and in the 8-entry input buffer in t+2. It can be
   admitted in t+2 at the earliest.
@@ -166,11 +171,15 @@ both look at the state flops as they are at the start of the cycle.
   result pointer resets to 0 and the count to 16.
 - **Reuse.** A context freed in cycle t can be admitted into in t+1 at the
   earliest.
-- **Load.** A header at the head of the 4-entry load buffer blocks
-  admission from that cycle on. The tile takes it in the first cycle in
-  which every context is IDLE. Data beats are then consumed one a cycle as
-  they arrive, and admission resumes in the cycle after the TLAST beat is
-  consumed.
+- **Load input.** The 4-entry load buffer has the latency of the input
+  buffer, so a beat on tl_valid in cycle t can be consumed in t+2 at the
+  earliest. tl_credit is high in the cycle after a beat is consumed.
+- **Load.** A header at the head of the load buffer blocks admission from
+  that cycle on. The tile takes it in the first cycle that starts with
+  every context IDLE. Data beats are then consumed one a cycle as they
+  arrive, and admission resumes in the cycle after the TLAST beat is
+  consumed. The tile takes every header that reaches it, since it does not
+  know its own index, and drops a data beat that arrives outside a packet.
 
 The grant-trace harness reads two registers of instance u_hub in wmr_tile,
 whose names and meanings are fixed:
@@ -182,14 +191,14 @@ whose names and meanings are fixed:
 Loaded flag
 -----------
 
-Each tile has a loaded flag. Reset clears it, and so does every header
-that names the tile, in the cycle in which the tile takes that header. The
-TLAST beat of a packet whose header named the tile with the final bit set
-sets it again. A query admitted while the flag is clear is answered
-UNLOADED. An image loaded over several packets is therefore never used
-until its final packet has been written, and a query admitted between two
-of its packets gets UNLOADED, not an answer from a partial image. The host
-sends the packet with the final bit last.
+Each tile has a loaded flag. Reset clears it, and so does every header in
+the cycle in which the tile takes it (the top sends a header only to the
+tiles that it names). Consuming the TLAST beat of a packet whose header
+had the final bit set sets the flag again. A query admitted while the flag
+is clear is answered UNLOADED. An image loaded over several packets is
+therefore never used before the TLAST beat of its final packet has been
+consumed, and a query admitted between its packets gets UNLOADED, not an
+answer from a partial image. The host sends the final packet last.
 
 Throughput
 ----------
@@ -224,19 +233,21 @@ Dispatcher and spine queues
 ---------------------------
 
 The query stream enters at the west end through a pin register and a
-2-entry skid buffer, whose not-full register drives q_tready. The second
-entry takes the beat that the source can still send in the cycle after
-the ready falls.
+two-entry skid buffer (wmr_skid_buffer) behind a registered ready. While
+both entries are empty the pin register is the head, so a beat can be
+checked in the cycle after it is taken. The ready register is set for the
+next cycle when the entries held after this cycle plus the current ready
+come to at most one. It thus counts the beat that may still arrive in the
+pin register, and the raw valid pin feeds no logic.
 
 The four-wide credit check counts the valid lanes that each tile is
 charged (a lane for tile 6 or 7 is charged to tile 0) and accepts the head
 beat only if every count is at most that tile's free[t]. The free counters
 start at the queue depth, fall on acceptance and rise when the queue
-returns a credit. This is a one-cycle
-loop, so the counters and the check sit together at the west end, and
-only the queue storage and its credits travel along the spine. The design
-review estimated about 210 ps of margin in this loop, and 40 to 80 ps more
-for the mirroring revision.
+returns a credit. This is a one-cycle loop, so the counters and the check
+sit together at the west end, and only the queue storage and its credits
+travel along the spine. The design review estimated about 210 ps of margin
+in this loop, and 40 to 80 ps more for the mirroring revision.
 
 Each tile has a spine queue beside its column. A queue sends at most one
 query a cycle to its tile, over one register hop, while its tile credit
@@ -246,19 +257,26 @@ rises on tq_credit.
 Collector
 ---------
 
-Each tile has a result FIFO at the west end. Whenever the output
+Each tile has a 16-entry result FIFO at the west end. Whenever the output
 register is free or being taken, the collector visits the non-empty FIFOs
 cyclically from its pointer, takes one result from each of at most four,
-and sets the pointer to one past the last tile taken.
+and sets the pointer to one past the last tile taken. The pointer resets to
+tile 0.
+
+r_tready has no pin register, because the output register must load the
+next beat on the edge at which the sink takes the current one. It arrives
+late in the cycle, so the result FIFOs (wmr_result_fifo) form their next
+pointers and counts ahead, and the pop only selects between them.
 
 Loader front end
 ----------------
 
-The load stream enters at the east end through a pin register and a
-header decoder. A beat is accepted only when every tile that the current
-packet names holds a loader credit, and it is then broadcast to those
-tiles. The load source is reset with rst_n, so the first beat accepted
-after a core reset is always taken as a header.
+The load stream enters at the east end through the same pin register and
+skid buffer as the query stream, followed by a header decoder and a loader
+credit counter per tile. A beat is accepted only when every tile that the
+current packet names holds a loader credit, and it is then broadcast to
+those tiles. The load source is reset with rst_n, so the first beat
+accepted after a core reset is always taken as a header.
 
 Register ring
 -------------
@@ -266,43 +284,56 @@ Register ring
 The ring enters and leaves on the west edge and runs on ring_clk. Its
 nodes are the top node (target 0, and the NO_TARGET answer for targets 7
 to 15) followed by column nodes 0, 1 and 2, each serving tiles 2c and
-2c+1. Every hop is a register. A node that is addressed holds the packet,
-makes the access in the core domain over a four-phase handshake (see
-Crossings) and forwards the response. A node never raises its request
-while the synchronized acknowledge of the previous access is still high.
-Tiles are reached from their column node over the core-clock rg port.
+2c+1. Every hop is a register, and two more registers bring the packet
+back to ring_out. A node that is addressed holds the packet, makes the
+access in the core domain over a four-phase handshake (see Crossings) and
+forwards the response. A node never raises its request while the
+synchronized acknowledge of the previous access is still high. Tiles are
+reached from their column node over the core-clock rg port.
 
-Hops and credits
-----------------
+Latencies and credits
+---------------------
 
-Every hop is one register on clk, and c is the tile's column (see
-Floorplan, Engine).
+Cycle s is the cycle in which a beat is taken at the engine pins, c is
+the tile's column (see Floorplan, Engine), and every hop is one register.
 
-======================================  ===========  =========  ========================
-Path                                    Hops         Credits    Round trip (plan figure)
-======================================  ===========  =========  ========================
-Dispatcher to spine queue and back      c+1 each     16 a tile  8 cycles at column 2
-Spine queue to tile and back            1 each       8 a tile   6 cycles
-Tile to result FIFO and back            c+2 each     16 a tile  13 cycles at column 2
-Loader to tile and back                 3-c each     4 a tile   about 10 at column 0
-======================================  ===========  =========  ========================
+=============================================  ====================
+Event                                          Cycle
+=============================================  ====================
+Query beat taken at q_*                        s
+tq_valid at a tile in column c                 s+4+c
+Load beat taken at ld_*                        s
+tl_valid at a tile in column c                 s+4-c
+tr_valid at a tile                             t
+Result available to the collector's packing    t+c+3
+Result on r_tvalid, without backpressure       t+c+4
+=============================================  ====================
+
+Credits return over as many hops as their path sends over. The round trip
+runs from a credit being taken to its being usable again, without stalls.
+
+=======================  =====  =======  ============================================  ==========
+Credit loop              Hops   Credits  Credit return                                 Round trip
+=======================  =====  =======  ============================================  ==========
+Dispatcher, spine queue  c+1    16       A queue send in p is usable in p+c+2          2c+4
+Spine queue, tile        1      8        tq_credit in u is usable in u+2               6
+Tile, result FIFO        c+2    16       A pop in p is tr_credit at the tile in p+c+2  2c+9
+Loader, tile             3-c    4        tl_credit in u is usable in u+4-c             10-2c
+=======================  =====  =======  ============================================  ==========
 
 The depths follow from these round trips:
 
-- The tile input buffer turns a credit round in six cycles (hop, input
-  register, buffer, credit register, hop, counter), so 8 entries keep one
-  query a cycle flowing with two to spare. A tile needs only 0.556 a cycle.
-- A spine queue in column 2 needs 8 credits to cover its round trip at
-  one query a cycle, and 4 more for a full beat to one tile. We round the
-  12 up to 16, which also absorbs bursts while a tile is loading.
-- A result in column 2 leaves the tile two cycles after its pick and
-  crosses four hops each way, so 16 result credits keep one result a cycle
-  flowing from the farthest tiles.
-- Four loader credits do not cover the round trip to column 0, so a load
-  into column 0 runs at about 0.4 beats a cycle, and a full image (2,630
-  beats with headers) takes about 6,600 cycles. We accept this because
-  loads happen between workloads, and a deeper buffer would cost flops in
-  all six tiles.
+- 8 tile credits cover their round trip of six cycles at one query a
+  cycle with two to spare, and a tile needs only 0.556 a cycle.
+- A spine queue in column 2 needs 8 credits for its round trip and 4 more
+  for a full beat to one tile. We round the 12 up to 16, which also absorbs
+  bursts while a tile is loading.
+- 16 result credits cover the 13 cycles of column 2 at one result a cycle.
+- Four loader credits do not cover the round trip of 10 cycles to column
+  0, so a load into column 0 runs at about 0.4 beats a cycle, and a full
+  image (2,630 beats with headers) takes about 6,600 cycles. We accept
+  this because loads happen between workloads, and a deeper buffer would
+  cost flops in all six tiles.
 
 Clocks, resets and modes
 ========================
@@ -325,10 +356,10 @@ Crossings
 
 Every crossing sits behind wmr_sync2 or wmr_reset_sync. A ring node's
 request goes into the core domain, and its acknowledge comes back, each
-through wmr_sync2. The held address, write bit and write data stay stable
-while the request is high, and the read data stays in a core register
-while the acknowledge is high, so each is taken only after the
-synchronized handshake bit. The reset synchronizers are described below.
+through wmr_sync2. The held address, write bit and write data are loaded
+one ring cycle before the request rises and stay stable while it is high.
+The read data stays in a core register while the acknowledge is high. Each
+is therefore taken only after the synchronized handshake bit.
 
 Each crossing path is bounded by set_max_delay of one clk period that
 ignores clock latency, and its hold check is removed. A held field is
@@ -350,7 +381,9 @@ active low and asserted asynchronously. Inside both levels the resets are
 synchronous, except in the reset synchronizers.
 
 - rst_n passes through wmr_reset_sync on clk and then three registered
-  stages, so the top and all six tiles leave reset in the same cycle.
+  stages to the top units and the tile pins, so all of them leave reset
+  together. Each stage also takes the synchronizer output directly, so all
+  of them enter reset together as well.
 - rst_n also passes through a wmr_reset_sync of its own on ring_clk and
   then two more plain ring_clk flops before the ring nodes use it as "core
   in reset". The synchronizer asserts asynchronously, and the plain flops
@@ -361,56 +394,59 @@ synchronous, except in the reset synchronizers.
 
 While the core-in-reset copy is asserted, every ring node drops its
 request, ignores the acknowledge and the read data, and answers an access
-to a core register with status CORE_RESET. The copy releases at least four
-ring_clk edges after rst_n rises, which is after the core side and the
-tiles have left reset.
+to a core register with status CORE_RESET. The copy is released after the
+core side and the tiles have left reset.
 
-================  ===================  ======================================
-Reset             Minimum length       Outcome
-================  ===================  ======================================
-rst_n alone       16 clk cycles and    Every query, result and credit in the
-                  8 ring_clk cycles    core domain is dropped, and so is a
-                                       load packet in progress. Every shard
-                                       is marked unloaded, and the memory
-                                       contents are undefined until a full
-                                       reload. ANSWERED and STEPS return to
-                                       zero. The ring keeps running and
-                                       answers core registers with
-                                       CORE_RESET.
-ring_rst_n alone  8 ring_clk cycles    The ring access in flight is dropped
-                                       with the ring master. The core domain
-                                       and every core register are
-                                       unchanged, and queries and loads go
-                                       on.
-Both              Each its own         Both outcomes. From power-up this
-                                       brings the engine from any start
-                                       state to idle, with every tile
-                                       unloaded.
-================  ===================  ======================================
+==============================================  ==========================================
+Event                                           Edge
+==============================================  ==========================================
+Reset asserted at the top units and tile pins   1st clk edge after rst_n falls
+Top state cleared                               2nd clk edge after rst_n falls
+Tile state cleared                              3rd clk edge after rst_n falls
+Reset released at the top units and tile pins   5th clk edge after rst_n rises
+Core-in-reset copy released                     4th ring_clk edge after rst_n rises
+Reset released at the ring logic                2nd ring_clk edge after ring_rst_n rises
+==============================================  ==========================================
+
+================  ====================  ==========================================================
+Reset             Minimum length        Outcome
+================  ====================  ==========================================================
+rst_n alone       16 rising clk edges   Every query, result and credit in the core domain is
+                  and 8 rising          dropped, and so is a load packet in progress. Every shard
+                  ring_clk edges while  is marked unloaded. The bit words, counts, zero counts and
+                  low                   start table are not cleared and are undefined until a full
+                                        reload. ANSWERED and STEPS return to zero. The ring keeps
+                                        running and answers core registers with CORE_RESET.
+ring_rst_n alone  8 rising ring_clk     The ring access in flight is dropped with the ring master.
+                  edges while low       The core domain and every core register are unchanged, and
+                                        queries and loads go on.
+Both              Each its own          Both outcomes. From power-up this brings the engine from
+                                        any start state to idle, with every tile unloaded.
+================  ====================  ==========================================================
 
 The lengths are derived as follows.
 
-- **rst_n on clk.** The longest registered reset chain in the core domain
-  has two synchronizer edges and three stages, and a clock gate needs one
-  more edge to open on reset. That is about seven edges, and we double it
-  to 16 clk cycles.
+- **rst_n on clk.** The longest registered reset path in the core domain
+  runs through two synchronizer edges, three stages and the tile's input
+  register, and a clock gate needs one more edge to open on reset. That is
+  seven edges, and we round twice that up to 16 clk cycles.
 - **rst_n on ring_clk.** The core-in-reset copy reaches node logic at most
-  three ring_clk edges after rst_n falls (two plain flops and the node's
-  own register), and the node's request is low at the next. The core side
-  must still be in reset then, or it would take the stale request and make
-  an access that the ring has already answered with CORE_RESET. Four
-  ring_clk cycles are the minimum, and we double them to 8. At 100 MHz this
-  bound (80 ns) dominates the clk one.
+  three ring_clk edges after rst_n falls, and the node's request is low at
+  the next. The core side must still be in reset then, or it would make an
+  access that the ring has already answered with CORE_RESET. Four ring_clk
+  cycles are the minimum, and we double them to 8. At 100 MHz this bound
+  (80 ns) dominates the clk one.
 - **ring_rst_n.** The node's request falls within two ring_clk edges of
   the assertion. The core side sees it after its two synchronizer edges and
   drops its acknowledge, which must be low before the ring side's
   acknowledge synchronizer leaves reset, or a new request could take a
-  stale acknowledge. That takes less than three ring_clk cycles, and we
-  round it up to 8.
+  stale acknowledge. A core access that has already started is always
+  completed on the core side, which takes about 15 ns. Both take less than
+  three ring_clk cycles, and we round up to 8.
 
 A ready output falls with its reset pin, so no port accepts a transfer
-while the logic behind it is in reset. The outcome at each port is given in
-the interface specification, section Resets at the ports.
+while the logic behind it is in reset. The outcome at each port is given
+in the interface specification, section Resets at the ports.
 
 Modes and scan
 --------------
@@ -421,11 +457,11 @@ capture). In test mode each wmr_reset_sync passes its raw reset, so the
 flops behind it can be controlled from the tester.
 
 Scan uses SDFH flops, which have no asynchronous reset, so the RTL resets
-synchronously. Chains never mix clocks and never end on the
-first stage of a synchronizer. Each tile has four chains on clk. The top
-has two chains of its own on clk and one on ring_clk. Every chain has its
-own engine scan port (27 in all). The chains are stitched by location
-after the first global placement, so scan_out is zero in the RTL.
+synchronously. Chains never mix clocks and never end on the first stage of
+a synchronizer. Each tile has four chains on clk, and the top has two on
+clk and one on ring_clk. Every chain has its own engine scan port (27 in
+all). The chains are stitched by location after the first global
+placement, so scan_out is zero in the RTL.
 
 Floorplan
 =========
@@ -436,47 +472,50 @@ Tile
 The tile is a square with all of its ports on the south edge, which faces
 the spine. The hub (contexts, arbiters and both crossbars) sits in the
 middle, because every arbiter sees every context and every bank returns to
-any context. The eight banks stand around it in a U: four along the north
-edge and two on each of the west and east edges. We number them around
-the U from the south end of the west side, across the north edge, to the
-south end of the east side, so that consecutive banks, which hold
-consecutive words of a level, are neighbours. Admission, the start table,
-the result port, the loader write path and the register port share a band
-along the south edge.
+any context. The eight banks stand around it in a U, numbered from the
+south-west corner (0 and 1 up the west edge, 2 to 5 along the north edge,
+6 and 7 down the east edge), so that banks holding consecutive words are
+neighbours. The south band of about 15 um holds admission, the start
+table, the result port, the loader write path and the register port.
 
 A bank is a slice of its fakeram_256x64 (16.72 x 42 um) mirrored so that
 its pins face east, a channel for the step pipeline, and its
 fakeram7_256x32 (8.36 x 42 um) unmirrored with its pins facing west. Both
 pin edges face the channel. Macros keep R0 or MY only, so their M4 pins
-stay on a vertical edge. The channel is about 6 um wide, which makes a
-slice 31.08 um wide and four slices 124.3 um along the north edge. The
+stay on a vertical edge. The channel is 6 um wide, which makes a slice
+about 31.1 um wide and four slices 124.4 um along the north edge. The
 channel holds the X, M, P and A registers, the popcount and about five
 hold buffers on every macro input. The macros' hold time is 50 ps, or
 55 ps after the derate, and a buffer gives 13 to 15 ps at the fast corner,
 so four or five are needed on each of the 116 inputs of a bank (estimate).
 
-The outline is sized for 56% utilization (cells, taps and macros over the
-core). The macros take 8 x (702.2 + 351.1) = 8,427 um². Both sides must be
-multiples of 8.64 um, the least common multiple of the 36, 48 and 64 nm
-track pitches and the 0.27 um row height, so that a mirrored copy lands on
-the same tracks and rows::
+The floorplan stage sizes the outline for 56% utilization (cells, taps
+and macros over the core) from the synthesized netlist. It counts the
+cells, the growth when every flop becomes a scan flop, 2% for taps and the
+macros' 8 x (702.2 + 351.1) = 8,427 um². It adds a core margin of 1.08 um
+on each side and rounds the side up to a multiple of 8.64 um, the least
+common multiple of the 36, 48 and 64 nm track pitches and the 0.27 um row
+height, so that a mirrored copy lands on the same tracks and rows::
 
-    side = sqrt((A_cells + 8,427 um²) / 0.56)
+    side = sqrt(((A_cells + A_scan) x 1.02 + 8,427 um²) / 0.56) + 2 x 1.08
 
-A 164.16 um square (19 grid steps) reaches 56% with 6,660 um² of standard
-cells, which is our plan figure for 50,000 cells. The design review
-counted 57 to 63% at 160 um before the clock tree and repair. The outline
-is set again from the first placement.
+On the placed tile, first run, synthesis gave 6,563 um² of cells and the
+scan flops 718 um² more. The formula then gives 170.4 um, which rounds up
+to 172.80 um (20 grid steps), and detail placement reported 55.8%
+utilization.
 
 One third of the tile's M6 tracks is kept free for buses that cross the
 engine, in three bands of one ninth of the height H each (H/9 to 2H/9,
 4H/9 to 5H/9 and 7H/9 to 8H/9). They are symmetric about the middle, so
 the mirrored copies keep them at the same place.
 
-The tile's 287 signal and clock ports sit on the south edge on vertical
-layers, M5 first. At four M5 tracks apart they take about 55 um. Queries
-and results are placed toward the west, clk and rst_n in the middle, and
-the load and register ports toward the east.
+The tile's 287 signal and clock ports sit on M5 along the south edge,
+0.528 um (11 M5 tracks) apart, from x = 13.020 um to x = 164.028 um on the
+placed tile, first run. clk takes the middle track at x = 86.412 um. The
+test, query, result and rst_n pins lie west of it and the register and
+loader pins east of it, each bus with bit 0 furthest west. The scan pins
+of chain j stand near the west end of the j-th quarter of the flops. The
+full pin order is given in the integration notes.
 
 Engine
 ------
@@ -485,9 +524,8 @@ Three tiles stand above and three below a horizontal spine of top logic.
 Tile k sits in column k >> 1 (0 is west) and row k & 1 (0 is north). The
 south row is mirrored about the x axis, so its ports face the spine and
 keep their west-to-east order, and tiles 0 and 1, 2 and 3, and 4 and 5
-face each other across it. The channels between tiles in a row are at most
-10 um. Query, result, ring and scan pins are on the west edge at the
-spine, and the loader pins on the east edge.
+face each other across it. Query, result, ring and scan pins are on the
+west edge at the spine, and the loader pins on the east edge.
 
 The spine height is set by the west-edge pins. There are 675 of them (258
 for queries, 258 for results, 99 for the ring, 56 for scan and test, and
@@ -496,47 +534,57 @@ four clocks and resets). Placed on every other M4 and M6 track, they need
 along the spine (about 700 wires at the west end) and round to the grid,
 which gives 51.84 um. That height has about 1,890 M4 and M6 tracks, so
 pins use 71% of the alternate tracks and the buses about 37% of all of
-them. The top's 30,000 cells need only about 15% of the spine's area.
+them. On the placed engine, first run, the west pins took M4 (384) and M6
+(291) between y = 173.8 and 223.6 um.
 
-With T the tile side, g the channel and S the spine::
+Tile corners step by 1.728 um in x (site 0.054 um, M1 and M3 0.036 um,
+M5 0.048 um) and by 8.64 um in y, so that every copy keeps its pins and
+straps on the engine's tracks. A channel of four x steps stays under the
+10 um limit. With T the tile side, g the channel and S the spine, the
+placed engine (first run) measures::
 
-    width  = 3T + 2g = 3 x 164.16 + 2 x 5.76 = 504.00 um
-    height = 2T + S  = 2 x 164.16 + 51.84   = 380.16 um
+    width  = 3T + 2g = 3 x 172.80 + 2 x 6.912 = 532.22 um
+    height = 2T + S  = 2 x 172.80 + 51.84    = 397.44 um
 
-The channel of 5.76 um keeps the tiles on the 0.576 um grid of the top's
-vertical layers. These are plan figures and follow the tile outline once
-it is set. The M6 bands over each tile row stay free across the whole
-width, channels included. The dispatcher's credit logic at the west end of
-the spine is placed at a lower density, to leave room for the mirroring
-revision.
+The M6 bands over each tile row stay free across the whole width,
+channels included.
+
+The dispatcher's registers, and the logic that feeds only them, are held
+in a fence at the west end of the spine, from x = 8.64 to 36.29 um over
+the spine's height. It held 2,141 cells on the placed engine, first run,
+and its spare room is kept for the mirroring change. The collector is not
+fenced, and the placer put it near the middle of the spine.
 
 Clock plan
 ----------
 
-clk enters at the west end of the spine and runs without taps to the
-middle of the spine, at column 1. There it splits into mirror-image
-branches to the column 0 and column 2 taps and to the west and east port
-registers, so every top sink and every tile clock pin sees the same
-insertion by construction. Each column tap drives the clock pins of its
-two tiles (at the middle of each tile's spine edge) and that column's
-spine registers. The top's tree allows for the tiles' own insertion delay
-as their timing views give it. The port registers must arrive within the
-sign-off window around the mean arrival (5% of the period or 30 ps on
-ASAP7). A tapped trunk failed this window by far, as the design review
-showed. ring_clk has a small tree along the ring nodes.
+clk enters at the west end of the spine and runs without taps to column
+1, where it splits into mirror-image branches to the column 0 and column 2
+taps and to the west and east port registers. Every top sink and tile
+clock pin thus sees the same insertion by construction. Each column tap
+drives its two tiles' clock pins and that column's spine registers, and
+the top's tree allows for the tiles' own insertion delay as their timing
+views give it. The port registers must arrive within the sign-off window
+around the mean arrival (5% of the period or 30 ps on ASAP7), which a
+tapped trunk failed by far in the design review. ring_clk has a small
+tree along the ring nodes.
 
 Power plan
 ----------
 
 Tiles have M1 and M2 rails, M5 straps, and M6 straps outside the reserved
-bands, with their supply pins on M6. The engine adds M7, M8 and M9 straps,
-and its supply pins are on M9. The macros' M4 supply pins are joined to
-the grid.
+bands, with their supply pins on M6. The engine has M1 and M2 rails and
+M5 and M6 straps in the spine only. M7 straps of 0.544 um at a pitch of
+10.8 um cross the whole engine and take the tiles' M6 pins. M8 and M9
+straps of 1.6 um at 21.6 um spread the supply from the engine's supply
+pins on M9. The M6 to M7 and M8 to M9 vias have cut pitches of 0.078 and
+0.114 um, because the default via arrays break the cut spacing rule. The
+macros' M4 supply pins are joined to the tile grid.
 
 The 3% static drop is shared between the levels because their drops add.
 The tile takes 1.5% (9.45 mV at 0.63 V) and the engine above the tile pins
-the other 1.5%. The macros alone draw 8 x 1.5 mW + 8 x 0.9 mW = 19.2 mW a tile,
-or 30.5 mA at 0.63 V. The tile's analysis counts that and its own
+the other 1.5%. The macros alone draw 8 x 1.5 mW + 8 x 0.9 mW = 19.2 mW a
+tile, or 30.5 mA at 0.63 V. The tile's analysis counts that and its own
 workload power. The engine's analysis loads each tile's supply pins with
 that tile's full workload power, macros included, and the reported total
 must contain all six tiles.
@@ -544,23 +592,16 @@ must contain all six tiles.
 Timing budgets
 --------------
 
-Every engine port is registered next to its pin. The port budgets count
-from the mean clock arrival at the registers.
-
-======================================  ============  ============
-Ports                                   Input         Output
-======================================  ============  ============
-q_* (func)                              450 ps        450 ps
-r_* (func)                              450 ps        450 ps
-ld_* (func)                             400 ps        400 ps
-ring_*                                  4.0 ns        4.0 ns
-scan and test ports (shift, capture)    40% of 10 ns  40% of 10 ns
-tile ports (func)                       450 ps        450 ps
-======================================  ============  ============
+Every engine port is registered next to its pin except r_tready, which
+reaches the collector directly (see Collector). The port budgets are the
+delay outside the engine, counted from the mean clock arrival at the
+registers, and they are listed in the integration notes, section Port
+budgets.
 
 Every tile input is registered at the tile's edge, and every tile output
 comes from a register. The spine hop register and the tile's edge register
-therefore split the 901 ps period about evenly, so each side gets 450 ps.
+therefore split the 901 ps period about evenly, so each tile port gets
+450 ps each way in func mode.
 
 The arbitration loop runs from the request flops through the 40-way round
 robin to the grant register and back to the request flops. The design
@@ -578,10 +619,15 @@ engine. Three bits of the top register MIRROR enable the tile pairs 0 and
 tile goes to the one whose spine queue has more free entries that cycle,
 and a tie goes to the addressed tile. Queries for tiles 6 and 7 are never
 redirected. The change adds about 120 gates and three flops to the credit
-check. The tiles and the engine's clock tree stay frozen, at most 250
-cells are added or moved, and the new flops join an existing clock leaf
-and scan chain. With the three bits at zero the revision behaves cycle
-for cycle like the base, where MIRROR reads zero and ignores writes.
+check, inside the dispatcher's fence. The tiles and the engine's clock
+tree stay frozen, at most 250 cells are added or moved, and the new flops
+join an existing clock leaf and scan chain. With the three bits at zero
+the revision behaves cycle for cycle like the base, where MIRROR reads
+zero and ignores writes.
+
+Note that the base revision's top ring node has no write path, so the
+change must also add at least three held data bits on ring_clk, and the
+write bit and three data bits on clk, beyond the three MIRROR flops.
 
 A ring write is the only asynchronous input to the grant traces, so the
 workload sets the mirroring bits while the engine is idle, and the
@@ -605,28 +651,25 @@ get exactly one result with the right tag, status and value, none may be
 duplicated or invented, and all must drain at the end. A run passes when
 its last line is BENCH PASS.
 
-===============  =========================================================
+===============  ============================================================================
 Run              What it checks
-===============  =========================================================
-workload         Uniform random rank queries to every tile at full rate.
-                 It prints FIGURE contexts and FIGURE
-                 min_tile_steps_per_cycle (eight times the lowest tile's
-                 results a cycle), and its activity gives the power.
+===============  ============================================================================
+workload         Uniform random rank queries to every tile at full rate. It prints FIGURE
+                 contexts and FIGURE min_tile_steps_per_cycle (eight times the lowest
+                 tile's results a cycle), and its activity gives the power.
 edges            Positions 0, 16,383, 16,384 and 16,385, symbols 0 and 255.
-errors           Tiles 6 and 7, bad positions and an unloaded tile, under
-                 backpressure.
-stalls           Random gaps on all streams, partly valid beats, several
-                 lanes for one tile.
+errors           Tiles 6 and 7, bad positions and an unloaded tile, under backpressure.
+stalls           Random gaps on all streams, partly valid beats, several lanes for one tile.
 loads            A second shard loaded while queries flow to every tile.
-core_reset       rst_n at its minimum length in mid-traffic and mid-load,
-                 an access in the first cycle after it, then a reload.
+core_reset       rst_n at its minimum length in mid-traffic and mid-load, an access in the
+                 first cycle after it, then a reload.
 ring_reset       ring_rst_n in mid ring access, an access right after it.
-both_resets      Both at their minimum lengths from a random start state
-                 and in mid-traffic.
+both_resets      Both at their minimum lengths from a random start state and in
+                 mid-traffic.
 ring_core_reset  A core reset in each ring_clk phase of a ring access.
 reset_ready      Each reset asserted while its stream's valid is high.
 registers        Every ring register and target, one request at a time.
-===============  =========================================================
+===============  ============================================================================
 
 The ring clock runs with a phase offset that changes from run to run, so
 the crossings are exercised at many phases. The tile step share that
@@ -647,16 +690,13 @@ Other checks
 ------------
 
 Sign-off runs the testbench on the RTL and the netlists and covers the
-physical checks. Our own short scripts cover the rest:
-
-- a scan shift simulation through every chain
-- a four-state simulation in which no control output is unknown after
-  reset
-- flat timing across the tile and the engine
-- the targets that sign-off does not measure (SLVT share of at most 32%,
-  tile utilization of 56%, channels of at most 10 um, cell counts)
-- in CI, a check of the placed design and the flow settings against the
-  floorplan and scan plan (utilization, keep-outs, pin sides, macro
-  orientation, chains and routing layers).
+physical checks. Our own short scripts cover the rest: a scan shift
+simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing across the tile and
+the engine, and the targets that sign-off does not measure (SLVT share of
+at most 32%, tile utilization of 56%, channels of at most 10 um, cell
+counts). In CI a script holds the placed design and the flow settings to
+the floorplan and scan plan (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
 
 The results of every run are kept in the run table, not in this document.
