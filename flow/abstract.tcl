@@ -1,7 +1,9 @@
 source [file dirname [info script]]/common.tcl
 open_stage placed
 
-set lef $::env(FLOW_STAGE_DIR)/$::env(FLOW_DESIGN).lef
+set views [file join $::env(FLOW_STAGE_DIR) views]
+file mkdir $views
+set lef $views/$::env(FLOW_DESIGN).lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # OPEN M6 BANDS

@@ -9,9 +9,9 @@ ENGINE_DIR = build/wmr_engine
 ENGINE_RTL ?= $(sort $(wildcard rtl/*.sv))
 ENGINE_SDC = constraints/wmr_engine.sdc
 
-# The tile is a hardened macro here, seen through the abstract and the slow
-# timing view that sign-off reads too. Both can be pointed elsewhere on the
-# command line.
+# The tile is a hardened macro here, seen through its abstract and its slow
+# timing view, which the tile flow writes and sign-off reads too. Both can be
+# pointed elsewhere on the command line.
 ENGINE_TILE_LEF ?= $(TILE_DIR)/views/$(TILE).lef
 ENGINE_TILE_LIB ?= $(TILE_DIR)/views/$(TILE)_slow.lib
 
@@ -62,13 +62,14 @@ $(ENGINE_DIR)/picture.stamp: $(ENGINE_DIR)/placed.odb FORCE
 	$(call stamp_inputs,$(ENGINE_DIR)/placed.def flow/engine_picture.tcl $(FLOW_COMMON) $(ENGINE_TILE_LEF),$(ENGINE_ENV))
 
 $(ENGINE_DIR)/placed.png: $(ENGINE_DIR)/picture.stamp
-	env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	@echo "picture of the placed engine, log in $(ENGINE_DIR)/picture.log"
+	@env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/engine_picture.tcl > $(ENGINE_DIR)/picture.log 2>&1
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed engine, before the clock tree.
-engine-early: $(ENGINE_DIR)/placed.odb
-	signoff run signoff/$(ENGINE).toml --early $(ENGINE_DIR)/placed.def --out build/signoff_early_engine
+engine-early: $(ENGINE_DIR)/placed.odb $(TILE_VIEW_DIR)/$(TILE)_typical.lib $(TILE_VIEW_DIR)/$(TILE)_fast.lib
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --early $(ENGINE_DIR)/placed.def --out build/signoff/early_engine
 
 # TARGETS
 engine-synth: $(ENGINE_DIR)/synth.v

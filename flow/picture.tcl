@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.1 $::env(FLOW_PICTURE)
+save_image -resolution 0.2 $::env(FLOW_PICTURE)

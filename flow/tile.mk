@@ -17,7 +17,7 @@ TILE_ENV = FLOW_DESIGN=$(TILE) FLOW_STAGE_DIR=$(TILE_DIR) FLOW_SDC=$(TILE_SDC) \
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile tile-synth tile-floorplan tile-grid tile-scan tile-place tile-picture tile-abstract \
-  tile-congestion tile-clean
+  tile-views tile-congestion tile-clean
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when
@@ -56,8 +56,31 @@ $(eval $(call layout_stage,scan_swap,$(TILE_DIR)/grid.odb,$(TILE_DIR)/scan_swap.
 $(eval $(call layout_stage,global_place,$(TILE_DIR)/scan_swap.odb,$(TILE_DIR)/global_place.odb))
 $(eval $(call layout_stage,scan_stitch,$(TILE_DIR)/global_place.odb,$(TILE_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(TILE_DIR)/scan_stitch.odb,$(TILE_DIR)/placed.odb))
-$(eval $(call layout_stage,abstract,$(TILE_DIR)/placed.odb,$(TILE_DIR)/$(TILE).lef))
 $(eval $(call layout_stage,congestion,$(TILE_DIR)/placed.odb,$(TILE_DIR)/reports/congestion.rpt))
+
+# VIEWS FOR THE ENGINE
+# The abstract and one timing view a corner, each view in a session with that corner alone.
+# The macros exist at typical only and are read at every corner.
+TILE_VIEW_DIR = $(TILE_DIR)/views
+TILE_VIEW_LIBS_slow = $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)
+TILE_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS)) $(ASAP7_MACRO_LIBS)
+TILE_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(ASAP7_MACRO_LIBS)
+TILE_VIEW_CORNERS = slow typical fast
+
+$(eval $(call layout_stage,abstract,$(TILE_DIR)/placed.odb,$(TILE_VIEW_DIR)/$(TILE).lef))
+
+# $(call timing_view,CORNER)
+define timing_view
+$(TILE_DIR)/view_$(1).stamp: $(TILE_DIR)/placed.odb FORCE
+	$$(call stamp_inputs,$(TILE_DIR)/placed.odb flow/timing_view.tcl $(FLOW_COMMON) $(TILE_SDC) $$(TILE_VIEW_LIBS_$(1)),$$(TILE_ENV) $(1))
+
+$(TILE_VIEW_DIR)/$(TILE)_$(1).lib: $(TILE_DIR)/view_$(1).stamp
+	@echo "timing view $(1), log in $(TILE_DIR)/view_$(1).log"
+	@env $$(TILE_ENV) FLOW_LIBS="$$(TILE_VIEW_LIBS_$(1))" FLOW_VIEW_CORNER=$(1) \
+	  $$(call place_and_route,flow/timing_view.tcl,$(TILE_DIR)/view_$(1).log)
+endef
+
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
 # PICTURE
 # The router draws no pictures, so OpenROAD renders the placed DEF off screen.
@@ -76,9 +99,10 @@ tile-grid: $(TILE_DIR)/grid.odb
 tile-scan: $(TILE_DIR)/scan_stitch.odb
 tile-place: $(TILE_DIR)/placed.odb
 tile-picture: $(TILE_DIR)/placed.png
-tile-abstract: $(TILE_DIR)/$(TILE).lef
+tile-abstract: $(TILE_VIEW_DIR)/$(TILE).lef
+tile-views: tile-abstract $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
 tile-congestion: $(TILE_DIR)/reports/congestion.rpt
-tile: tile-place tile-picture tile-abstract
+tile: tile-place tile-picture tile-views
 
 tile-clean:
 	rm -rf $(TILE_DIR)
