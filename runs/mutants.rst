@@ -1,0 +1,135 @@
+Mutant survivors of the engine bench
+====================================
+
+The sign-off mutant check of wmr_engine (run mutants-1) passed both bars, with 28 of 30 mutants
+caught over all modules and 17 of 20 in control logic. Five mutants survived every bench run:
+
+======  ===============================================  ============================================
+Mutant  Place                                            Change
+======  ===============================================  ============================================
+11      u_tile5.u_load_path.u_buffer                     Bit 1 of the count decrement stuck at 0
+14      u_tile5.u_result_port.u_arbiter                  Bit 0 of the step-16 prefix term of
+                                                         masked_below stuck at 0
+101     u_tile4.u_hub.g_bank[4].u_arbiter                Pointer update enabled without a request
+106     u_tile2.u_hub.g_bank[0].u_arbiter                Pointer update enabled without a request
+105     u_tile0.u_hub.g_context[26].u_context            Reset term of the field clock gate enable
+                                                         stuck off
+======  ===============================================  ============================================
+
+We applied each mutant by hand to a copy of the RTL, in a renamed copy of the modules on the
+path to the one instance that the draw named, and built the bench with Verilator (--binary
+--timing) as the check does. With the old bench all eleven runs passed on all five copies, which
+reproduces the survivors.
+
+Causes
+------
+
+- **11.** A load buffer that pops without a push while it holds three or four beats drops its
+  count by three instead of one. The beats stay in the buffer but are hidden, so the TLAST beat
+  of the last packet is never consumed and the tile stays in its load. The buffer only fills when
+  a header waits for busy contexts (design specification, section Load). An instrumented copy
+  showed that old runs did this only in tiles 1, 2 and 4 (runs loads, core_reset and
+  both_resets). The stalls run loads tiles 1, 3 and 5 under light traffic, and no buffer drained
+  from three beats there.
+- **14.** The arbiter's pointer includes context 0 only between a reset and the first pick. The
+  mutant then makes the grant two-hot when contexts 0 and 1 are both DONE at that first pick. No
+  run produced that tie.
+- **101 and 106.** The pointer moves to context 0 after any cycle without a request, where the
+  design specification (section Cycle rules) keeps it. The result differs only when two contexts
+  meet at the bank after an idle cycle, with one at or below the last winner and one above it.
+  This changes grant timing by a cycle, which the random runs cannot predict, so they do not check
+  it. The grant-trace harness compares every grant with the model, but it is not part of the
+  bench.
+
+New tests
+---------
+
+- **loads.** The split second load now goes to tiles 1, 2, 4 and 5, and tiles 0 and 3 then
+  rewrite their start tables in one final packet each while queries keep flowing. Every header
+  reaches a busy tile, so its buffer fills and then drains from full. The instrumented copy
+  counted 19 such drains, covering all six tiles. The tiles with single final packets must give
+  no UNLOADED answer, because admission stays blocked from the header to the TLAST beat
+  (interface specification, section Where requests meet).
+- **edges.** Before the edge queries, every tile runs nine directed sequences. In each one the
+  lead query takes bank k at some level n and asks for it again six cycles later. A late query,
+  admitted six cycles after the lead, asks for bank k at level n in that same cycle, and the
+  bank's pointer gives it the grant. The lead query falls one cycle behind and then steps next to
+  the query admitted right after it, on other banks, so the two are DONE in the same cycle. The
+  first sequence runs right after the reset and the load, so the result port picks with its
+  pointer at 0. The other eight cover banks 0 to 7 and start with an error query, which moves
+  the result pointer to 1 so that the second query must leave first. The bench places the
+  queries in consecutive beats. A small cycle model built from the design specification's cycle
+  rules (admission, bank round robin, six-cycle step, result port) predicts each tile's pick
+  order, and the bench checks that order at r_tdata. The bench fails if the beats are not taken
+  in consecutive cycles, because their admission offsets would then be unknown.
+
+The interface specification (section Result stream) fixes the order of one tile's results as its
+result port's picks, so the check does not depend on the collector or on other tiles.
+
+Results
+-------
+
+Each copy was run on the new bench, all eleven runs.
+
+======  ===================  ==========================================================================
+Mutant  Failing run          First failing line
+======  ===================  ==========================================================================
+11      loads (seed 5)       cycle 37923: query eeca049ed83395a7 got no result
+14      edges (seed 2)       cycle 7885: result e800001f000000f5 has no query outstanding with its tag
+                             (duplicate or invented)
+101     edges (seed 2)       cycle 8612: tile 4 sent tag 131 where its cycle rules give tag 132 first
+106     edges (seed 2)       cycle 8022: tile 2 sent tag 27 where its cycle rules give tag 28 first
+105     none                 all eleven runs pass
+======  ===================  ==========================================================================
+
+The other ten runs passed on every copy. Edges with seeds 12 to 17 also failed on 14, 101 and
+106 with the same kind of message, and passed on the real RTL. To see the acceptance check fail, we
+added random gaps to the directed beats in a bench copy, and edges then failed with "the 17
+directed beats were not taken in consecutive cycles".
+
+On the real RTL all eleven runs pass. Edges reports "directed sequences: 210 results in the
+order of the cycle rules". The sign-off bench group (signoff run --only bench, output
+build/signoff/bench_after_mutants) passed 15 of 15 items, with 25.2 s of RTL simulation for the
+eleven runs on a loaded machine. Run bench-1 measured 21.0 s. Only edges and loads
+grew, by the simulated cycles below, and the workload figure is unchanged at 4.932.
+
+===============  ==============  =============
+Run              Cycles before   Cycles after
+===============  ==============  =============
+edges            8,158           9,456
+loads            16,256          17,079
+other nine       124,359         124,359
+===============  ==============  =============
+
+Mutant 105
+----------
+
+We found no input that makes mutant 105 visible, and we expect none. Without the reset term,
+context 26's fields (op, tile, tag, symbol, position, level and status) keep their values through
+a reset. Its state and request bits are on the ungated clock and are still reset to IDLE and
+zero. The fields reach the tile outputs only through three paths.
+
+- The result port reads a context's fields through its one-hot pick, and it can only pick a DONE
+  context.
+- The forward crossbar reads the fields of the context in grant_context[k]. That register resets
+  to 0 and takes the bank's winner index every cycle (0 when there is no grant), so it holds 26
+  only in the cycle after context 26 won bank k.
+- The context updates its own symbol, position and level only on a step return, and a step
+  returns only to a context that won a grant.
+
+Each path therefore needs context 26 to have been admitted since the reset. Admission writes all
+seven fields in the same cycle that it leaves IDLE, so the value held through reset is never read.
+This holds from any start state, because the argument rests only on registers that keep their
+reset (the state and request bits, grant_context and the step valid bits). The check gave no verdict in its proof time limit, and we ran no proof ourselves.
+The mutant remains a survivor that the bars allow for.
+
+Not done
+--------
+
+- The sign-off mutant check was not run again, so the bars after these tests are not measured.
+  The figures above come from the hand-applied copies.
+- The grant-trace harness was not run on the mutated copies.
+- Mutant 14 also affects the tie of contexts 0 and 33 at the first pick. The bench only makes
+  the tie of contexts 0 and 1.
+- The bench cannot see the load buffer's occupancy. Only the instrumented copy shows that the
+  loads run drains every tile's buffer from full, and only for seed 5.
