@@ -106,3 +106,52 @@ tile: tile-place tile-picture tile-views
 
 tile-clean:
 	rm -rf $(TILE_DIR)
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on, both corners are loaded, the fast one for hold repair.
+TILE_CLOCKED_ENV = $(TILE_ENV) FLOW_FAST_LIBS="$(TILE_VIEW_LIBS_fast)"
+FLOW_CORNERS = flow/corners.tcl
+
+.PHONY: tile-cts tile-groute tile-route tile-final
+
+# $(call clocked_stage,SCRIPT,INPUT,RESULT)
+define clocked_stage
+$(TILE_DIR)/$(1).stamp: $(2) FORCE
+	$$(call stamp_inputs,$(2) flow/$(1).tcl $(FLOW_COMMON) $(FLOW_CORNERS) $(TILE_SDC) $$(TILE_VIEW_LIBS_fast),$$(TILE_CLOCKED_ENV))
+
+$(3): $(TILE_DIR)/$(1).stamp
+	@echo "layout stage $(1), log in $(TILE_DIR)/$(1).log"
+	@env $$(TILE_CLOCKED_ENV) $$(call place_and_route,flow/$(1).tcl,$(TILE_DIR)/$(1).log)
+endef
+
+$(eval $(call clocked_stage,clock_tree,$(TILE_DIR)/placed.odb,$(TILE_DIR)/clock_tree.odb))
+$(eval $(call clocked_stage,timing_repair,$(TILE_DIR)/clock_tree.odb,$(TILE_DIR)/cts.odb))
+$(eval $(call clocked_stage,global_route,$(TILE_DIR)/cts.odb,$(TILE_DIR)/global_route.odb))
+$(eval $(call clocked_stage,detail_route,$(TILE_DIR)/global_route.odb,$(TILE_DIR)/routed.odb))
+$(eval $(call clocked_stage,final,$(TILE_DIR)/routed.odb,$(TILE_DIR)/final.odb))
+
+tile-cts: $(TILE_DIR)/cts.odb
+tile-groute: $(TILE_DIR)/global_route.odb
+tile-route: $(TILE_DIR)/routed.odb
+tile-final: $(TILE_DIR)/final.odb
+
+# GDS
+# KLayout merges the cells' GDS into the final DEF. Its technology file is written here with
+# absolute LEF paths, because the kit's own counts them from the DEF's folder and the GDS then
+# loses its vias with only a warning. The SRAM views have no GDS, so their cells stay empty.
+TILE_CELL_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_DIR)/gds.stamp: $(TILE_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(TILE_DIR)/final.def $(TILE_CELL_GDS) $(ASAP7_DIR)/KLayout/asap7.lyt,$(TILE_LEFS))
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
+	@echo "GDS of the tile, log in $(TILE_DIR)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(TILE_LEFS) --reference-dir $(TILE_DIR) \
+	  > $(TILE_DIR)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' $(PINNED) klayout -zz -rd design_name=$(TILE) -rd in_def=$(TILE_DIR)/final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/gds.log 2>&1
+
+.PHONY: tile-gds
+tile-gds: $(TILE_DIR)/final.gds

@@ -60,6 +60,16 @@ cell area, without taps and macros.
      - not routed
      - not recorded
      - :doc:`placement_with_views`
+   * - tile-3
+     - wmr_tile
+     - detailed route, fill, GDS
+     - +22.2
+     - 0
+     - +6.7 at FF
+     - 0 (global route)
+     - 0 (router); 79 in a partial sign-off run
+     - 7,987
+     - :doc:`tile_route`
    * - bench-1
      - wmr_engine
      - RTL bench, eleven runs
