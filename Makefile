@@ -20,8 +20,9 @@ bench:
 	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_engine
 	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_tile
 
-# LAYOUT THROUGH PLACEMENT
-layout: tile engine
+# LAYOUT
+# The tile goes through routing to its GDS; the top stops at placement for now.
+layout: tile tile-final tile-gds engine
 
 # CONSTRAINTS BEFORE ROUTING
 early: layout
