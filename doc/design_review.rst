@@ -9,9 +9,12 @@ below came with a failing case, and the plan was changed as its fix says.
 A second review of the specification added cases 9 to 12, which are
 settled in the design specification.
 
-The last column names the testbench run, harness or flow run that is to
-check each case. None of these runs had been made when this table was
-written. Their results are kept in the run table.
+The last column names the testbench run, harness or flow run that checks
+each case. Every testbench run named here and the grant-trace harness pass
+on the RTL (runs bench-1 and mutants-1 in the run table). The four-state
+simulation after reset, the engine's clock and slack checks after its clock
+tree, flat timing across the levels and the engine's IR-drop run have not
+been made yet.
 
 .. list-table::
    :header-rows: 1
