@@ -90,3 +90,13 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`mutants`
+   * - mutants-2
+     - wmr_engine
+     - mutants, after the directed tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`

@@ -133,3 +133,6 @@ Not done
   the tie of contexts 0 and 1.
 - The bench cannot see the load buffer's occupancy. Only the instrumented copy shows that the
   loads run drains every tile's buffer from full, and only for seed 5.
+
+CI run after the new tests (mutants-2): 30 of 30 caught over all modules and 19 of 20 in
+control logic. Survivor 105 remains, for the reason given above.

@@ -128,3 +128,17 @@ Not checked
 - The engine still reads the tile's timing views written before the tree. They need to be
   written again from the routed tile, so that the engine's tree allows for the tile's own
   insertion delay.
+
+Sign-off groups on the routed tile
+----------------------------------
+
+The sign-off command's routing, slack and electrical groups were run on ``final.def`` of
+tile-3. The 79 markers that an earlier, interrupted run had shown on its first routing window
+did not come back: routing passed every item. Slack passed in every mode at every corner.
+Electrical failed on slew alone::
+
+    fail slew/func/SS: 11 pins over; worst rebuffer69/A 0.3858 ns (at most 0.32)
+
+The same eleven pins fail in the shift and capture modes. They are inputs of buffers that the
+repair on the global routes inserted, so the next run must repair slew after that step as
+well. The clocks group had not reported when these lines were written.
