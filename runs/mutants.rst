@@ -51,9 +51,9 @@ New tests
   no UNLOADED answer, because admission stays blocked from the header to the TLAST beat
   (interface specification, section Where requests meet).
 - **edges.** Before the edge queries, every tile runs nine directed sequences. In each one the
-  lead query takes bank k at some level n and asks for it again six cycles later. A late query,
-  admitted six cycles after the lead, asks for bank k at level n in that same cycle, and the
-  bank's pointer gives it the grant. The lead query falls one cycle behind and then steps next to
+  leading query takes bank k at some level n and asks for it again six cycles later. A late query,
+  admitted six cycles after the leading query, asks for bank k at level n in that same cycle, and the
+  bank's pointer gives it the grant. The leading query falls one cycle behind and then steps next to
   the query admitted right after it, on other banks, so the two are DONE in the same cycle. The
   first sequence runs right after the reset and the load, so the result port picks with its
   pointer at 0. The other eight cover banks 0 to 7 and start with an error query, which moves
