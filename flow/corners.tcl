@@ -46,3 +46,15 @@ proc report_corners {stage} {
     report_tns -max -digits 1
     report_tns -min -digits 1
 }
+
+# The test ports are constant in every mode, so their nets would keep an unrepaired slew, which
+# sign-off still judges. Their case analysis is lifted for the electrical repair alone.
+proc repair_design_with_test_ports {args} {
+    if {$::env(SIGNOFF_MODE) ne "func"} {
+        error "the layout is repaired in the functional mode only"
+    }
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
+    repair_design {*}$args
+    set_case_analysis 0 $ports
+}

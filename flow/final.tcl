@@ -14,6 +14,11 @@ detailed_route -check_only -output_drc [report_file final_drc.rpt]
 save_stage final
 write_verilog $::env(FLOW_STAGE_DIR)/final.v
 
+# PARASITICS FOR HAND-OFF
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics -ext_model_file $::env(FLOW_KIT_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_STAGE_DIR)/final.spef
+
 # FINAL TIMING
 extract_parasitics -ext_model_file $::env(FLOW_KIT_DIR)/rcx_patterns.rules -for_timing
 report_clock_skew -digits 1

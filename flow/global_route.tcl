@@ -12,7 +12,8 @@ report_corners global_route_first
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+# Routed wires load the nets more than this estimate, so the repair keeps a slew margin.
+repair_design_with_test_ports -slew_margin 15
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement

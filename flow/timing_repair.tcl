@@ -3,7 +3,7 @@ open_clocked_stage clock_tree
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_ports
 
 # SETUP AND HOLD
 # The margins cover routing after this estimate and the few picoseconds by which hold inside
