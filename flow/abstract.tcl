@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-open_stage placed
+open_stage final
 
 set views [file join $::env(FLOW_STAGE_DIR) views]
 file mkdir $views

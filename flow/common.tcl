@@ -38,3 +38,18 @@ proc report_file {name} {
     file mkdir $::env(FLOW_STAGE_DIR)/reports
     return $::env(FLOW_STAGE_DIR)/reports/$name
 }
+
+# A chain ends on a flop that reset clears, so that scan_out is known once reset has been
+# applied, and never on a synchronizer's first stage. Synthesis marks a synchronous reset in the
+# name ($_SDFF) where it keeps one apart, and folds it into the logic elsewhere, so valid flags,
+# which the RTL resets everywhere, count too. The latest such flop in the chain order is taken,
+# which keeps it near the chain's end. Returns its index.
+proc last_reset_flop {insts} {
+    for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $insts $index] getName]
+        if {[regexp {\$_SDFF(C?E)?_|valid[^.]*\$_} $name] && ![string match *sync*first* $name]} {
+            return $index
+        }
+    }
+    error "no flop that reset clears in the chain"
+}

@@ -71,13 +71,12 @@ set chains [list \
     26 [chain_order $ring_flops $spine_middle $column_width]]
 
 # STITCH
-# SDFH has only QN, so every stage inverts. A chain never ends on the first
-# flop of a synchronizer, so the last other flop is moved to its end.
+# SDFH has only QN, so every stage inverts. The chain's last flop is one with
+# a synchronous reset.
 
 set report [open [report_file scan_chains.txt] w]
 foreach {index order} $chains {
-    set position [llength $order]
-    while {[string match *_sync.first* [[lindex $order [incr position -1]] getName]]} {}
+    set position [last_reset_flop $order]
     set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]

@@ -75,7 +75,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set middle [expr {[llength $strip] / 2}]
     set west [lrange $strip 0 [expr {$middle - 1}]]
     set east [lrange $strip $middle end]
-    lappend chains [concat [serpentine $west $row_height 1] [serpentine $east $row_height 0]]
+    set order [concat [serpentine $west $row_height 1] [serpentine $east $row_height 0]]
+    set last [last_reset_flop [lmap flop $order { lindex $flop 0 }]]
+    lappend chains [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
 # STITCHING

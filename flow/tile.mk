@@ -59,20 +59,19 @@ $(eval $(call layout_stage,detail_place,$(TILE_DIR)/scan_stitch.odb,$(TILE_DIR)/
 $(eval $(call layout_stage,congestion,$(TILE_DIR)/placed.odb,$(TILE_DIR)/reports/congestion.rpt))
 
 # VIEWS FOR THE ENGINE
-# The abstract and one timing view a corner, each view in a session with that corner alone.
-# The macros exist at typical only and are read at every corner.
+# The abstract and one timing view a corner, from the finished tile, each view in a session
+# with that corner alone. The macros exist at typical only and are read at every corner.
 TILE_VIEW_DIR = $(TILE_DIR)/views
 TILE_VIEW_LIBS_slow = $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)
 TILE_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS)) $(ASAP7_MACRO_LIBS)
 TILE_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(ASAP7_MACRO_LIBS)
 TILE_VIEW_CORNERS = slow typical fast
 
-$(eval $(call layout_stage,abstract,$(TILE_DIR)/placed.odb,$(TILE_VIEW_DIR)/$(TILE).lef))
 
 # $(call timing_view,CORNER)
 define timing_view
-$(TILE_DIR)/view_$(1).stamp: $(TILE_DIR)/placed.odb FORCE
-	$$(call stamp_inputs,$(TILE_DIR)/placed.odb flow/timing_view.tcl $(FLOW_COMMON) $(TILE_SDC) $$(TILE_VIEW_LIBS_$(1)),$$(TILE_ENV) $(1))
+$(TILE_DIR)/view_$(1).stamp: $(TILE_DIR)/final.odb FORCE
+	$$(call stamp_inputs,$(TILE_DIR)/final.odb flow/timing_view.tcl $(FLOW_COMMON) $(TILE_SDC) $$(TILE_VIEW_LIBS_$(1)),$$(TILE_ENV) $(1))
 
 $(TILE_VIEW_DIR)/$(TILE)_$(1).lib: $(TILE_DIR)/view_$(1).stamp
 	@echo "timing view $(1), log in $(TILE_DIR)/view_$(1).log"
@@ -102,7 +101,7 @@ tile-picture: $(TILE_DIR)/placed.png
 tile-abstract: $(TILE_VIEW_DIR)/$(TILE).lef
 tile-views: tile-abstract $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
 tile-congestion: $(TILE_DIR)/reports/congestion.rpt
-tile: tile-place tile-picture tile-views
+tile: tile-place tile-picture
 
 tile-clean:
 	rm -rf $(TILE_DIR)
@@ -130,10 +129,13 @@ $(eval $(call clocked_stage,global_route,$(TILE_DIR)/cts.odb,$(TILE_DIR)/global_
 $(eval $(call clocked_stage,detail_route,$(TILE_DIR)/global_route.odb,$(TILE_DIR)/routed.odb))
 $(eval $(call clocked_stage,final,$(TILE_DIR)/routed.odb,$(TILE_DIR)/final.odb))
 
+$(eval $(call layout_stage,abstract,$(TILE_DIR)/final.odb,$(TILE_VIEW_DIR)/$(TILE).lef))
+
 tile-cts: $(TILE_DIR)/cts.odb
 tile-groute: $(TILE_DIR)/global_route.odb
 tile-route: $(TILE_DIR)/routed.odb
 tile-final: $(TILE_DIR)/final.odb
+tile: tile-views
 
 # GDS
 # KLayout merges the cells' GDS into the final DEF. Its technology file is written here with

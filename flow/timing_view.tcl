@@ -8,7 +8,7 @@ file mkdir $views
 # Only this corner's libraries are loaded, because with several corners in one session every
 # view takes the slow corner's clock-to-output.
 read_timing_views
-read_db $::env(FLOW_STAGE_DIR)/placed.odb
+read_db $::env(FLOW_STAGE_DIR)/final.odb
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The model counts the driving cell of the clk port into every arc (about 25 ps), so the
@@ -40,15 +40,15 @@ set view_sdc $::env(FLOW_STAGE_DIR)/view_$corner.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $kept
 close $file
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $::env(FLOW_KIT_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 
-# PLACED TILE
-# The views are written from the placed tile, before its clock tree is built. Clocks are
-# therefore ideal, and the clock pin carries the load of every register and the pulse-width
-# limit of an unbuffered clock net. Views written after the tree give the tile's insertion
-# delay, which the engine's tree must allow for.
-estimate_parasitics -placement
+# ROUTED TILE
+# The views come from the finished tile, so its arcs carry the insertion delay of its own tree,
+# which the engine's tree allows for, and the wires as extracted.
+extract_parasitics -ext_model_file $::env(FLOW_KIT_DIR)/rcx_patterns.rules -for_timing
+report_clock_latency -digits 1 > [report_file view_${corner}_latency.rpt]
 report_checks -path_delay max -format end -group_path_count 5 -digits 1 > [report_file view_${corner}_setup.rpt]
 report_checks -path_delay min -format end -group_path_count 5 -digits 1 > [report_file view_${corner}_hold.rpt]
 
