@@ -8,6 +8,8 @@ ENGINE_RTL := $(call design_files,designs/wmr_engine.json)
 include flow/tile.mk
 include flow/engine.mk
 include flow/equivalence.mk
+include scripts/checks.mk
+include tests/tests.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4

@@ -1,0 +1,372 @@
+import argparse
+import fnmatch
+import re
+import sys
+
+SLVT_LIMIT_PCT = 32.0
+UTILIZATION_PCT = (53.0, 59.0)
+CHANNEL_LIMIT_UM = 10.0
+CELL_BAND = 0.20
+CELL_ESTIMATES = {"tile": 50000, "top": 30000, "all": 330000}
+TILE_MASTER = "wmr_tile"
+TILE_COUNT = 6
+
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+
+# Fill and decap cells are CORE SPACER in the kit, taps CORE WELLTAP.
+PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
+SIDEWAYS = {"E", "W", "FE", "FW"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+# LEF
+def read_lef(path, masters, sites):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    kind = name = None
+    definitions = False
+    for number, line in enumerate(lines, 1):
+        words = line.replace(";", " ; ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "PROPERTYDEFINITIONS" or definitions:
+            definitions = words != ["END", "PROPERTYDEFINITIONS"]
+            continue
+        if kind is None:
+            if words[0] in ("MACRO", "SITE"):
+                if len(words) < 2:
+                    raise Unreadable(f"{path}:{number}: {words[0]} without a name")
+                kind, name = words[0], words[1]
+                entry = {"class": None, "size": None}
+                (masters if kind == "MACRO" else sites)[name] = entry
+            continue
+        if words == ["END", name]:
+            if entry["size"] is None or (kind == "MACRO" and entry["class"] is None):
+                raise Unreadable(f"{path}:{number}: {name} has no SIZE or CLASS")
+            kind = name = None
+            continue
+        if words[0] == "CLASS" and entry["class"] is None:
+            entry["class"] = " ".join(word for word in words[1:] if word != ";")
+        elif words[0] == "SIZE" and entry["size"] is None:
+            if len(words) < 4 or words[2] != "BY":
+                raise Unreadable(f"{path}:{number}: unreadable SIZE: {line.strip()}")
+            entry["size"] = (float(words[1]), float(words[3]))
+    if kind is not None:
+        raise Unreadable(f"{path}: {kind} {name} has no END")
+
+
+# DEF
+# Only the header, the rows and the components are read, which come before the nets.
+def read_def(path, masters, sites):
+    layout = {"path": path, "dbu": None, "die": None, "rows": [], "components": []}
+    declared = None
+    statement = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    with handle:
+        in_components = False
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if not in_components:
+                if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                    layout["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    layout["die"] = read_die(path, number, words, layout["dbu"])
+                elif words[0] == "ROW":
+                    layout["rows"].append(read_row(path, number, words, sites))
+                elif words[0] == "COMPONENTS":
+                    if len(words) != 3 or words[2] != ";":
+                        raise Unreadable(f"{path}:{number}: unreadable line: {line.strip()}")
+                    declared = int(words[1])
+                    in_components = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                if statement:
+                    raise Unreadable(f"{path}:{number}: unfinished component {' '.join(statement)}")
+                break
+            statement.extend(words)
+            if statement[-1] == ";":
+                layout["components"].append(read_component(path, number, statement, masters))
+                statement = []
+        else:
+            raise Unreadable(f"{path}: no END COMPONENTS" if in_components else f"{path}: no COMPONENTS")
+    if layout["dbu"] is None:
+        raise Unreadable(f"{path}: no UNITS DISTANCE MICRONS")
+    if not layout["rows"]:
+        raise Unreadable(f"{path}: no ROW")
+    if declared != len(layout["components"]):
+        raise Unreadable(f"{path}: {declared} components declared, {len(layout['components'])} read")
+    return layout
+
+
+def read_die(path, number, words, dbu):
+    # DIEAREA ( x y ) ( x y ) ; only a rectangle
+    if dbu is None or len(words) != 10 or words[1] != "(" or words[5] != "(" or words[9] != ";":
+        raise Unreadable(f"{path}:{number}: unreadable DIEAREA: {' '.join(words)}")
+    return ((int(words[6]) - int(words[2])) / dbu, (int(words[7]) - int(words[3])) / dbu)
+
+
+def read_row(path, number, words, sites):
+    # ROW name site x y orient DO nx BY ny STEP sx sy ;
+    if len(words) < 14 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
+        raise Unreadable(f"{path}:{number}: unreadable ROW: {' '.join(words)}")
+    if words[2] not in sites:
+        raise Unreadable(f"{path}:{number}: site {words[2]} is in no LEF")
+    return {"site": words[2], "x": int(words[3]), "y": int(words[4]), "columns": int(words[7]),
+            "lines": int(words[9]), "step": (int(words[11]), int(words[12]))}
+
+
+def read_component(path, number, words, masters):
+    if words[0] != "-" or len(words) < 4:
+        raise Unreadable(f"{path}:{number}: unreadable component: {' '.join(words)}")
+    name, master = words[1], words[2]
+    if master not in masters:
+        raise Unreadable(f"{path}:{number}: master {master} of {name} is in no LEF")
+    status = location = orient = None
+    for index, word in enumerate(words):
+        if word == "+" and index + 1 < len(words) and words[index + 1] in ("PLACED", "FIXED", "COVER", "UNPLACED"):
+            status = words[index + 1]
+            if status != "UNPLACED":
+                placement = words[index + 2:index + 7]
+                if len(placement) < 5 or placement[0] != "(" or placement[3] != ")":
+                    raise Unreadable(f"{path}:{number}: unreadable placement of {name}")
+                location = (int(placement[1]), int(placement[2]))
+                orient = placement[4]
+    if status in (None, "UNPLACED"):
+        raise Unreadable(f"{path}:{number}: {name} is not placed")
+    return {"name": name, "master": master, "location": location, "orient": orient}
+
+
+def box_of(component, masters, dbu):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in SIDEWAYS:
+        width, height = height, width
+    x, y = component["location"]
+    return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+
+
+def core_area(layout, sites):
+    dbu = layout["dbu"]
+    boxes = []
+    for row in layout["rows"]:
+        width, height = sites[row["site"]]["size"]
+        step_x, step_y = row["step"]
+        x = row["x"] / dbu
+        y = row["y"] / dbu
+        boxes.append((x, y, x + (row["columns"] - 1) * step_x / dbu + width,
+                      y + (row["lines"] - 1) * step_y / dbu + height))
+    left = min(box[0] for box in boxes)
+    bottom = min(box[1] for box in boxes)
+    right = max(box[2] for box in boxes)
+    top = max(box[3] for box in boxes)
+    return (right - left) * (top - bottom)
+
+
+# CELL SUMS
+def tally(layout, masters):
+    sums = {"cells": 0, "area": 0.0, "slvt_cells": 0, "slvt_area": 0.0, "used_area": 0.0,
+            "physical": 0, "by_vt": {}, "tiles": []}
+    for component in layout["components"]:
+        master = masters[component["master"]]
+        width, height = master["size"]
+        area = width * height
+        kind = master["class"]
+        if kind in PHYSICAL_CLASSES:
+            sums["physical"] += 1
+            if kind == "CORE WELLTAP":
+                sums["used_area"] += area
+            continue
+        sums["used_area"] += area
+        if kind.startswith("CORE"):
+            match = VT_SUFFIX.search(component["master"])
+            if not match:
+                raise Unreadable(f"{layout['path']}: no threshold flavour in the name {component['master']}")
+            flavour = VT_NAMES[match.group(1)]
+            sums["cells"] += 1
+            sums["area"] += area
+            sums["by_vt"][flavour] = sums["by_vt"].get(flavour, 0) + 1
+            if flavour == "SLVT":
+                sums["slvt_cells"] += 1
+                sums["slvt_area"] += area
+        elif kind == "BLOCK":
+            if component["master"] == TILE_MASTER:
+                sums["tiles"].append(component)
+        else:
+            raise Unreadable(f"{layout['path']}: {component['name']} is of class {kind}")
+    return sums
+
+
+# PENDING ROWS
+# A row NAME:own:ITEM names one item or, with *, several. Items of flat timing start with
+# flat_ and are judged there, so this check takes every other own row.
+def read_pending(path):
+    rows = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        parts = words[0].split(":", 2)
+        if len(parts) < 2 or parts[1] != "own":
+            continue
+        if len(parts) != 3 or not parts[2]:
+            raise Unreadable(f"{path}:{number}: an own row names its item: {words[0]}")
+        if parts[2].startswith("flat_"):
+            continue
+        reason = words[1].strip() if len(words) > 1 else ""
+        if not reason:
+            raise Unreadable(f"{path}:{number}: {words[0]} gives no reason")
+        rows.append({"key": words[0], "level": parts[0], "item": parts[2], "reason": reason, "used": False})
+    return rows
+
+
+def judge(items, rows):
+    passed = failed = opened = 0
+    for level, item, ok, text in items:
+        if ok:
+            print(f"pass  {level}:own:{item}  {text}")
+            passed += 1
+            continue
+        covering = [row for row in rows
+                    if fnmatch.fnmatchcase(level, row["level"]) and fnmatch.fnmatchcase(item, row["item"])]
+        for row in covering:
+            row["used"] = True
+        if covering:
+            print(f"OPEN  {level}:own:{item}  {text} [open: {covering[0]['reason']}]")
+            opened += 1
+        else:
+            print(f"FAIL  {level}:own:{item}  {text}")
+            failed += 1
+    for row in rows:
+        if not row["used"]:
+            print(f"FAIL  pending/{row['key']}  nothing fails under this row: remove the row")
+            failed += 1
+    return passed, failed, opened
+
+
+def share(part, whole):
+    return 100.0 * part / whole if whole else 100.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--engine-def", required=True)
+    parser.add_argument("--lefs", required=True, nargs="+")
+    parser.add_argument("--pending", required=True)
+    options = parser.parse_args()
+
+    masters = {}
+    sites = {}
+    for path in options.lefs:
+        read_lef(path, masters, sites)
+    rows = read_pending(options.pending)
+    tile = read_def(options.tile_def, masters, sites)
+    engine = read_def(options.engine_def, masters, sites)
+    tile_sums = tally(tile, masters)
+    top_sums = tally(engine, masters)
+    print(f"tile    {options.tile_def}")
+    print(f"engine  {options.engine_def}")
+
+    # Every copy in the engine must be the tile that is measured here.
+    if TILE_MASTER not in masters:
+        raise Unreadable(f"no LEF of {TILE_MASTER}")
+    if tile["die"] != masters[TILE_MASTER]["size"]:
+        raise Unreadable(f"the tile's DEF is {tile['die']} um and its abstract {masters[TILE_MASTER]['size']} um")
+
+    items = []
+    copies = len(top_sums["tiles"])
+    whole = {key: top_sums[key] + copies * tile_sums[key] for key in ("cells", "area", "slvt_cells", "slvt_area")}
+
+    # SLVT SHARE
+    levels = (("wmr_tile", "", "tile", tile_sums), ("wmr_engine", "", "top", top_sums),
+              ("wmr_engine", "_all", f"top and {copies} tiles", whole))
+    for level, suffix, scope, sums in levels:
+        by_count = share(sums["slvt_cells"], sums["cells"])
+        by_area = share(sums["slvt_area"], sums["area"])
+        items.append((level, f"slvt_cells{suffix}", by_count <= SLVT_LIMIT_PCT,
+                      f"{scope}: {by_count:.1f}% SLVT by count ({sums['slvt_cells']:,} of {sums['cells']:,}), at most {SLVT_LIMIT_PCT:.0f}%"))
+        items.append((level, f"slvt_area{suffix}", by_area <= SLVT_LIMIT_PCT,
+                      f"{scope}: {by_area:.1f}% SLVT by area ({sums['slvt_area']:,.1f} of {sums['area']:,.1f} um2), at most {SLVT_LIMIT_PCT:.0f}%"))
+    for scope, sums in (("tile", tile_sums), ("top", top_sums)):
+        flavours = ", ".join(f"{name} {sums['by_vt'].get(name, 0):,}" for name in ("RVT", "LVT", "SLVT"))
+        print(f"info  {scope} cells by threshold: {flavours}")
+
+    # TILE UTILIZATION
+    area = core_area(tile, sites)
+    utilization = 100.0 * tile_sums["used_area"] / area
+    low, high = UTILIZATION_PCT
+    items.append(("wmr_tile", "utilization", low <= utilization <= high,
+                  f"tile: {utilization:.1f}% of the {area:,.1f} um2 core (cells, taps and macros, no fill), within {low:.0f} to {high:.0f}%"))
+
+    # CHANNELS BETWEEN TILES
+    # Tiles whose heights overlap form a row, and neighbours in a row are judged. The spine
+    # between the rows holds the top's own logic.
+    boxes = sorted((box_of(component, masters, engine["dbu"]), component["name"]) for component in top_sums["tiles"])
+    tile_rows = []
+    for box, name in boxes:
+        for tile_row in tile_rows:
+            first = tile_row[0][0]
+            if box[1] < first[3] and box[3] > first[1]:
+                tile_row.append((box, name))
+                break
+        else:
+            tile_rows.append([(box, name)])
+    gaps = []
+    for tile_row in tile_rows:
+        tile_row.sort()
+        for (west, west_name), (east, east_name) in zip(tile_row, tile_row[1:]):
+            gaps.append((east[0] - west[2], west_name, east_name))
+    shape = [len(tile_row) for tile_row in tile_rows]
+    ok = shape == [3, 3] and all(0.0 <= gap <= CHANNEL_LIMIT_UM for gap, _, _ in gaps)
+    listing = ", ".join(f"{west} to {east} {gap:.2f} um" for gap, west, east in gaps)
+    items.append(("wmr_engine", "channels", ok,
+                  f"rows of {shape} tiles; {listing or 'no neighbours'}; at most {CHANNEL_LIMIT_UM:.0f} um, no overlap"))
+    if len(tile_rows) == 2:
+        lower, upper = sorted(tile_rows, key=lambda tile_row: tile_row[0][0][1])
+        spine = min(box[1] for box, _ in upper) - max(box[3] for box, _ in lower)
+        print(f"info  spine between the tile rows {spine:.2f} um high")
+
+    # PLACED CELLS
+    counts = (("wmr_tile", "cells", "tile", tile_sums["cells"]),
+              ("wmr_engine", "cells", "top", top_sums["cells"]),
+              ("wmr_engine", "cells_all", "all", whole["cells"]))
+    for level, item, scope, count in counts:
+        estimate = CELL_ESTIMATES[scope]
+        ok = abs(count - estimate) <= CELL_BAND * estimate
+        label = scope
+        if scope == "all":
+            label = f"top and {copies} tiles"
+            ok = ok and copies == TILE_COUNT
+        items.append((level, item, ok,
+                      f"{label}: {count:,} standard cells against {estimate:,} +- {CELL_BAND * 100:.0f}%"))
+    print(f"info  fill, tap and decap cells left out of every count and share: tile {tile_sums['physical']:,}, top {top_sums['physical']:,}")
+
+    passed, failed, opened = judge(items, rows)
+    verdict = "FAIL" if failed else ("OPEN" if opened else "PASS")
+    print(f"{opened} open")
+    print(f"{passed} passed, {failed} failed")
+    print(f"own layout checks: {verdict}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Unreadable, ValueError, IndexError, KeyError) as error:
+        print(f"ERROR  the layout checks cannot run: {error}")
+        print("own layout checks: ERROR")
+        sys.exit(2)
