@@ -67,6 +67,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# The reset bounds below count from the pin, so they take the mean arrival that the port
+# budgets start from. A session with several corners names the one to use in SDC_CORNER.
+set arrival_corner [expr {[info exists ::env(SDC_CORNER)] ? $::env(SDC_CORNER) : ""}]
+set core_arrival [mean_clock_arrival clk $arrival_corner]
+set ring_arrival [mean_clock_arrival ring_clk $arrival_corner]
+
 if {$mode eq "func"} {
     set query_budget 450
     set result_budget 450
@@ -139,14 +145,16 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[26]}]
 # Each ready is its register ANDed with the raw reset pin of its domain, so it
 # falls while the reset is asserted, without waiting for a clock. A path delay
 # from a port counts both ports' budgets, so each bound is those two budgets
-# and 450 ps for the engine between the pins.
+# and 450 ps for the engine between the pins. The input's delay starts at the
+# mean clock arrival and the output's is taken back from it, so the bound
+# counts that arrival too.
 
 # rst_n must pull q_tready low within 450 ps of the pin, asynchronously
-set_max_delay [expr {$other_budget + $query_budget + 450}] -from [get_ports rst_n] -to [get_ports q_tready]
+set_max_delay [expr {$core_arrival + $other_budget + $query_budget + 450}] -from [get_ports rst_n] -to [get_ports q_tready]
 # rst_n must pull ld_tready low within 450 ps across the spine, asynchronously
-set_max_delay [expr {$other_budget + $loader_budget + 450}] -from [get_ports rst_n] -to [get_ports ld_tready]
+set_max_delay [expr {$core_arrival + $other_budget + $loader_budget + 450}] -from [get_ports rst_n] -to [get_ports ld_tready]
 # ring_rst_n must pull ring_in_ready low within 450 ps, asynchronously
-set_max_delay [expr {2 * $ring_budget + 450}] -from [get_ports ring_rst_n] -to [get_ports ring_in_ready]
+set_max_delay [expr {$ring_arrival + 2 * $ring_budget + 450}] -from [get_ports ring_rst_n] -to [get_ports ring_in_ready]
 
 # ASYNCHRONOUS RESETS
 # In functional mode both resets reach only the clear pins of their
@@ -156,11 +164,11 @@ set_max_delay [expr {2 * $ring_budget + 450}] -from [get_ports ring_rst_n] -to [
 
 if {$mode eq "func"} {
     # rst_n asserts the core and ring-side synchronizers asynchronously
-    set_max_delay [expr {$other_budget + 450}] -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay [expr {$core_arrival + $other_budget + 450}] -ignore_clock_latency -from [get_ports rst_n]
     # rst_n release is synchronized, so no removal check applies
     set_false_path -hold -from [get_ports rst_n]
     # ring_rst_n asserts the ring synchronizer asynchronously
-    set_max_delay [expr {$ring_budget + 450}] -ignore_clock_latency -from [get_ports ring_rst_n]
+    set_max_delay [expr {$ring_arrival + $ring_budget + 450}] -ignore_clock_latency -from [get_ports ring_rst_n]
     # ring_rst_n release is synchronized, so no removal check applies
     set_false_path -hold -from [get_ports ring_rst_n]
 }

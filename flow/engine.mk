@@ -84,3 +84,49 @@ engine: engine-timing engine-picture
 
 engine-clean:
 	rm -rf $(ENGINE_DIR)
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on, both corners are loaded, the fast one with the tile's fast view for
+# hold repair.
+ENGINE_TILE_FAST_LIB ?= $(TILE_DIR)/views/$(TILE)_fast.lib
+ENGINE_FAST_LIBS = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(ENGINE_TILE_FAST_LIB)
+ENGINE_CLOCKED_ENV = $(ENGINE_ENV) FLOW_FAST_LIBS="$(ENGINE_FAST_LIBS)" SDC_CORNER=slow
+
+.PHONY: engine-cts engine-groute engine-route engine-final engine-gds
+
+# $(call engine_clocked_stage,STAGE,INPUT,RESULT)
+define engine_clocked_stage
+$(ENGINE_DIR)/$(1).stamp: $(2) $(ENGINE_TILE_LEF) FORCE
+	$$(call stamp_inputs,$(2) flow/engine_$(1).tcl $(ENGINE_OPEN) $(FLOW_CORNERS) $(ENGINE_SDC) $(ENGINE_TILE_LEF) $(ENGINE_LIBS) $(ENGINE_FAST_LIBS),$$(ENGINE_CLOCKED_ENV))
+
+$(3): $(ENGINE_DIR)/$(1).stamp
+	@echo "engine stage $(1), log in $(ENGINE_DIR)/$(1).log"
+	@env $$(ENGINE_CLOCKED_ENV) $$(call place_and_route,flow/engine_$(1).tcl,$(ENGINE_DIR)/$(1).log)
+endef
+
+$(eval $(call engine_clocked_stage,clock_tree,$(ENGINE_DIR)/placed.odb,$(ENGINE_DIR)/clock_tree.odb))
+$(eval $(call engine_clocked_stage,timing_repair,$(ENGINE_DIR)/clock_tree.odb,$(ENGINE_DIR)/cts.odb))
+$(eval $(call engine_clocked_stage,global_route,$(ENGINE_DIR)/cts.odb,$(ENGINE_DIR)/global_route.odb))
+$(eval $(call engine_clocked_stage,detail_route,$(ENGINE_DIR)/global_route.odb,$(ENGINE_DIR)/routed.odb))
+$(eval $(call engine_clocked_stage,final,$(ENGINE_DIR)/routed.odb,$(ENGINE_DIR)/final.odb))
+
+engine-cts: $(ENGINE_DIR)/cts.odb
+engine-groute: $(ENGINE_DIR)/global_route.odb
+engine-route: $(ENGINE_DIR)/routed.odb
+engine-final: $(ENGINE_DIR)/final.odb
+
+# GDS
+# The tile's own GDS stands in for each of its six copies.
+$(ENGINE_DIR)/gds.stamp: $(ENGINE_DIR)/final.odb $(TILE_DIR)/final.gds FORCE
+	$(call stamp_inputs,$(ENGINE_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_CELL_GDS) $(ASAP7_DIR)/KLayout/asap7.lyt,$(ENGINE_LEFS))
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.stamp
+	@echo "GDS of the engine, log in $(ENGINE_DIR)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(ENGINE_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ENGINE_LEFS) --reference-dir $(ENGINE_DIR) \
+	  > $(ENGINE_DIR)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' $(PINNED) klayout -zz -rd design_name=$(ENGINE) -rd in_def=$(ENGINE_DIR)/final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE_DIR)/final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ENGINE_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(ENGINE_DIR)/gds.log 2>&1
+
+engine-gds: $(ENGINE_DIR)/final.gds

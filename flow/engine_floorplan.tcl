@@ -110,7 +110,9 @@ place_pin -pin_name clk -layer M4 -location [list 0 $spine_middle] -force_to_die
 set pin_range [expr {$spine_low + 1}]-[expr {$spine_high - 1}]
 set_io_pin_constraint -pin_names $west_pins -region left:$pin_range
 set_io_pin_constraint -pin_names $east_pins -region right:$pin_range
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+# The side pins stand on M4 alone, one track apart. The spine's M6 supply straps reach the die
+# edge, and pins on M6 between them were shorted to them by the router.
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 
 # WEST END FENCES
 # The dispatcher's credit check is a one-cycle loop, so its registers and the

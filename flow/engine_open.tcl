@@ -59,3 +59,30 @@ proc join_fences {} {
         }
     }
 }
+
+# CLOCKED STAGES
+# From the clock tree on, the slow and the fast corner are loaded together, as in the tile.
+source [file dirname [info script]]/corners.tcl
+
+proc open_engine_placed_stage {stage} {
+    read_corner_views
+    read_db $::env(FLOW_STAGE_DIR)/$stage.odb
+    read_constraints
+    set_wire_rc -clock -layer M5
+    set_engine_layers
+}
+
+proc open_engine_clocked_stage {stage} {
+    read_corner_views
+    read_db $::env(FLOW_STAGE_DIR)/$stage.odb
+    set ::clock_tree_built 1
+    read_tree_constraints
+    set_engine_layers
+}
+
+# The reset bounds of the constraints take the mean clock arrival as a number when they are
+# read, so they are read again once the wires are estimated or extracted.
+proc refresh_engine_constraints {} {
+    read_tree_constraints
+    set_engine_layers
+}
