@@ -160,7 +160,9 @@ set_max_delay [expr {$ring_arrival + 2 * $ring_budget + 450}] -from [get_ports r
 # In functional mode both resets reach only the clear pins of their
 # synchronizers and the ready gates. Their assertion is asynchronous and their
 # release is taken by the synchronizers, so the paths get a bound of 450 ps
-# past the port budget in place of recovery and removal checks.
+# past the port budget in place of recovery and removal checks. In the test
+# modes the raw resets drive the logic directly, and the reset_ready run of the
+# bench shows the readies rising two edges sooner there.
 
 if {$mode eq "func"} {
     # rst_n asserts the core and ring-side synchronizers asynchronously
@@ -171,6 +173,9 @@ if {$mode eq "func"} {
     set_max_delay [expr {$ring_arrival + $ring_budget + 450}] -ignore_clock_latency -from [get_ports ring_rst_n]
     # ring_rst_n release is synchronized, so no removal check applies
     set_false_path -hold -from [get_ports ring_rst_n]
+} else {
+    # test_mode passes each raw reset around its synchronizer, whose state then goes nowhere
+    set_false_path -hold -to [get_pins -of_objects [get_cells {*reset_sync.first* *reset_sync.second*}] -filter "direction == input && name == RESETN"]
 }
 
 # SCAN PORTS IN FUNCTIONAL MODE

@@ -461,7 +461,24 @@ synchronously. Chains never mix clocks and never end on the first stage of
 a synchronizer. Each tile has four chains on clk, and the top has two on
 clk and one on ring_clk. Every chain has its own engine scan port (27 in
 all). The chains are stitched by location after the first global
-placement, so scan_out is zero in the RTL.
+placement, so scan_out is zero in the RTL. Each chain ends on a flop that
+reset clears, so that scan_out is known once reset has been applied.
+
+The routed netlists (runs tile-4 and engine-3) hold these chains:
+
+=========================  ===============  ===============================
+Chains                     Clock            Flops
+=========================  ===============  ===============================
+0 to 3 in each tile        clk              2,473, 2,474, 2,473 and 2,474
+24 and 25 (top)            clk              5,992 each
+26 (top)                   ring_clk         560
+=========================  ===============  ===============================
+
+The six flops of the three reset synchronizers (core, ring, and the core
+reset carried into the ring domain) are the only flops outside the chains.
+They have an asynchronous clear, which no scan flop of the kit has, and in
+test mode their output is bypassed, so the tester controls every reset
+directly.
 
 Floorplan
 =========
@@ -529,13 +546,14 @@ west edge at the spine, and the loader pins on the east edge.
 
 The spine height is set by the west-edge pins. There are 675 of them (258
 for queries, 258 for results, 99 for the ring, 56 for scan and test, and
-four clocks and resets). Placed on every other M4 and M6 track, they need
-675 / (1 / 0.096 + 1 / 0.128) = 37 um of edge. We add margin for the buses
-along the spine (about 700 wires at the west end) and round to the grid,
-which gives 51.84 um. That height has about 1,890 M4 and M6 tracks, so
-pins use 71% of the alternate tracks and the buses about 37% of all of
-them. On the placed engine, first run, the west pins took M4 (384) and M6
-(291) between y = 173.8 and 223.6 um.
+four clocks and resets). We first placed them on every other M4 and M6
+track, which needs 675 / (1 / 0.096 + 1 / 0.128) = 37 um of edge, added
+margin for the buses along the spine (about 700 wires at the west end) and
+rounded to the grid, which gives 51.84 um. The spine's M6 supply straps
+reach the die edge, and the router shorted the M6 pins that stood between
+them (run engine-3). The side pins are therefore on M4 alone, one track
+(0.048 um) apart, which takes 675 x 0.048 = 32.4 um of the 49.84 um left
+between the spine's edges.
 
 Tile corners step by 1.728 um in x (site 0.054 um, M1 and M3 0.036 um,
 M5 0.048 um) and by 8.64 um in y, so that every copy keeps its pins and
@@ -561,13 +579,30 @@ Clock plan
 clk enters at the west end of the spine and runs without taps to column
 1, where it splits into mirror-image branches to the column 0 and column 2
 taps and to the west and east port registers. Every top sink and tile
-clock pin thus sees the same insertion by construction. Each column tap
-drives its two tiles' clock pins and that column's spine registers, and
+clock pin thus sees about the same insertion by construction. Each column
+tap drives its two tiles' clock pins and that column's spine registers, and
 the top's tree allows for the tiles' own insertion delay as their timing
 views give it. The port registers must arrive within the sign-off window
 around the mean arrival (5% of the period or 30 ps on ASAP7), which a
 tapped trunk failed by far in the design review. ring_clk has a small
 tree along the ring nodes.
+
+The trunk and branches are BUFx12f (LVT) placed by script on the spine's
+centre line, one every 100 um or so: three on the trunk, one on each
+branch out to the column 0 and column 2 taps, and one beside the split for
+the middle column, so that all three column taps sit equally deep. The
+port taps stand at the mean place of the port registers (the registers
+that start or end a path at an engine port) and at its mirror image. The
+tree builder then grows a tree below each tap. A tile's clock pin carries
+its insertion delay in the tile's timing view (161 to 209 ps at SS), so
+the builder clocks the tile pins that much before the column's registers.
+
+Taps with few sinks get shallow trees, so the five taps differ by up to
+127 ps before they are balanced. Each early tap then gets BUFx4 buffers
+ahead of it, as many as bring it nearest the latest tap (one adds about
+29 ps at SS), and the latest tap is never moved. On the routed engine
+(run engine-3) the taps' mean register arrivals lie within 20 ps of each
+other around 515 ps at SS.
 
 Power plan
 ----------
