@@ -23,8 +23,9 @@ bench:
 	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_tile
 
 # LAYOUT
-# The tile goes through routing to its GDS; the top stops at placement for now.
-layout: tile tile-final tile-gds engine
+# Both levels go through routing to their GDS, the tile first, since the engine is built on
+# the tile's routed views.
+layout: tile tile-final tile-gds engine engine-gds
 
 # CONSTRAINTS BEFORE ROUTING
 early: layout
@@ -38,10 +39,17 @@ ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# Every level in full, the tile first, as far as the layout goes today.
+# Every level in full, the tile first, since the engine's run needs the tile's, then the
+# project's own checks of what the command does not measure. Each part runs even when an
+# earlier one fails, and the target fails if any did.
+OWN_SIGNOFF_CHECKS = test-scan own-checks grant-trace equivalence check-floorplan
+
 signoff: layout
-	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_CORES)
+	status=0; \
+	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # GRANT TRACES
 # The kit's clock-gate cell model is read in place.

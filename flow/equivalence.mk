@@ -12,7 +12,7 @@ EQUIVALENCE_OMIT_PORTS = scan_out
 .PHONY: tile-equivalence engine-equivalence equivalence-clean
 
 # $(call equivalence_level,LEVEL,TOP,FLOW_DIR,RTL,SDC,LIBS)
-# The last netlist of the level's flow, written from its placed database, is proved equal to
+# The last netlist of the level's flow, written from its finished database, is proved equal to
 # the RTL. The checker wants its inputs one folder below the folder it runs in.
 define equivalence_level
 # STAGES OF SYNTHESIS
@@ -30,14 +30,14 @@ $(EQUIVALENCE_DIR)/$(1)/reference.stamp: $(4) $(6) FORCE
 $(EQUIVALENCE_DIR)/$(1)/inputs/ref.v: $(EQUIVALENCE_DIR)/$(1)/reference.stamp
 	$$(call equivalence_reference,$(2),$(4),$(6),$$(EQUIVALENCE_OMIT_PORTS),$$@)
 
-# PLACED NETLIST
-$(EQUIVALENCE_DIR)/$(1)/netlist.stamp: $(3)/placed.odb FORCE
-	$$(call stamp_inputs,$(3)/placed.odb flow/write_netlist.tcl,$$(EQUIVALENCE_OMIT_PORTS))
+# FINISHED NETLIST
+$(EQUIVALENCE_DIR)/$(1)/netlist.stamp: $(3)/final.odb FORCE
+	$$(call stamp_inputs,$(3)/final.odb flow/write_netlist.tcl,$$(EQUIVALENCE_OMIT_PORTS))
 
-$(EQUIVALENCE_DIR)/$(1)/inputs/placed.v: $(EQUIVALENCE_DIR)/$(1)/netlist.stamp
-	@echo "placed netlist of $(2), log in $(EQUIVALENCE_DIR)/$(1)/write_netlist.log"
+$(EQUIVALENCE_DIR)/$(1)/inputs/final.v: $(EQUIVALENCE_DIR)/$(1)/netlist.stamp
+	@echo "finished netlist of $(2), log in $(EQUIVALENCE_DIR)/$(1)/write_netlist.log"
 	@mkdir -p $$(@D)
-	@env FLOW_NETLIST_DB=$(3)/placed.odb FLOW_NETLIST=$(EQUIVALENCE_DIR)/$(1)/placed.v \
+	@env FLOW_NETLIST_DB=$(3)/final.odb FLOW_NETLIST=$(EQUIVALENCE_DIR)/$(1)/final.v \
 	  FLOW_CHECK_NETLIST=$$@ FLOW_CHECK_OMIT_PORTS="$$(EQUIVALENCE_OMIT_PORTS)" \
 	  $$(call place_and_route,flow/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(1)/write_netlist.log)
 
@@ -49,10 +49,10 @@ $(EQUIVALENCE_DIR)/$(1)/job.yaml: $(EQUIVALENCE_DIR)/$(1)/job.stamp
 	$$(call equivalence_job,$$(call equivalence_template,$(1)),$(6),$$@)
 
 # PROOF
-$(EQUIVALENCE_DIR)/$(1)/proof.stamp: $(EQUIVALENCE_DIR)/$(1)/inputs/ref.v $(EQUIVALENCE_DIR)/$(1)/inputs/placed.v \
+$(EQUIVALENCE_DIR)/$(1)/proof.stamp: $(EQUIVALENCE_DIR)/$(1)/inputs/ref.v $(EQUIVALENCE_DIR)/$(1)/inputs/final.v \
   $(EQUIVALENCE_DIR)/$(1)/synth.v $(EQUIVALENCE_DIR)/$(1)/job.yaml FORCE
 	$$(call stamp_inputs,$(EQUIVALENCE_DIR)/$(1)/inputs/ref.v $(EQUIVALENCE_DIR)/$(1)/inputs/ref.v.boxes \
-	  $(EQUIVALENCE_DIR)/$(1)/inputs/placed.v $(EQUIVALENCE_DIR)/$(1)/synth.v $(EQUIVALENCE_DIR)/$(1)/job.yaml,)
+	  $(EQUIVALENCE_DIR)/$(1)/inputs/final.v $(EQUIVALENCE_DIR)/$(1)/synth.v $(EQUIVALENCE_DIR)/$(1)/job.yaml,)
 
 $(EQUIVALENCE_DIR)/$(1)/verdict.txt: $(EQUIVALENCE_DIR)/$(1)/proof.stamp
 	$$(call prove_equal,$(EQUIVALENCE_DIR)/$(1),$(EQUIVALENCE_DIR)/$(1)/proof.log,$$@)

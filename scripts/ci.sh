@@ -20,8 +20,8 @@ run_step() {
 
 # FUNCTION LANE
 function_lane() {
-    run_step bench_engine signoff run signoff/wmr_engine.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_bench_engine
-    run_step bench_tile signoff run signoff/wmr_tile.toml -j 2 --only lock,design,bench --out build/signoff/ci_bench_tile
+    run_step bench_engine signoff run signoff/wmr_engine.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_engine
+    run_step bench_tile signoff run signoff/wmr_tile.toml -j 2 --only lock,design,bench,coverage --out build/signoff/ci_bench_tile
 }
 
 # MODEL LANE
@@ -30,9 +30,12 @@ model_lane() {
 }
 
 # LAYOUT LANE
+# The layout runs on seven pinned cores, as the recorded runs did, so that it repeats them.
 layout_lane() {
-    run_step layout make layout RUN_CPUS=8-11 THREADS=4
+    run_step layout make layout RUN_CPUS=8-14 THREADS=7
     run_step floorplan_check make check-floorplan RUN_CPUS=8-11 THREADS=4
+    run_step scan_and_four_state make test-scan RUN_CPUS=12-13 THREADS=2
+    run_step own_checks make own-checks RUN_CPUS=8-9 THREADS=2
     run_step equivalence make equivalence RUN_CPUS=8-11 THREADS=4
     run_step early_tile signoff run signoff/wmr_tile.toml -j 4 --early build/wmr_tile/placed.def --out build/signoff/ci_early_tile
     run_step early_engine signoff run signoff/wmr_engine.toml -j 4 --early build/wmr_engine/placed.def --out build/signoff/ci_early_engine
