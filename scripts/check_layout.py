@@ -207,7 +207,8 @@ def tally(layout, masters):
 
 
 # PENDING ROWS
-# A row NAME:own:ITEM names one item or, with *, several. Items of flat timing start with
+# A row own:LEVEL:ITEM names one item or, with *, several. The sign-off command takes rows
+# that begin with a configuration's name as its own, so these begin with own. Items of flat timing start with
 # flat_ and are judged there, so this check takes every other own row.
 def read_pending(path):
     rows = []
@@ -220,7 +221,7 @@ def read_pending(path):
         if not words or words[0].startswith("#"):
             continue
         parts = words[0].split(":", 2)
-        if len(parts) < 2 or parts[1] != "own":
+        if len(parts) < 2 or parts[0] != "own":
             continue
         if len(parts) != 3 or not parts[2]:
             raise Unreadable(f"{path}:{number}: an own row names its item: {words[0]}")
@@ -229,7 +230,7 @@ def read_pending(path):
         reason = words[1].strip() if len(words) > 1 else ""
         if not reason:
             raise Unreadable(f"{path}:{number}: {words[0]} gives no reason")
-        rows.append({"key": words[0], "level": parts[0], "item": parts[2], "reason": reason, "used": False})
+        rows.append({"key": words[0], "level": parts[1], "item": parts[2], "reason": reason, "used": False})
     return rows
 
 
@@ -237,7 +238,7 @@ def judge(items, rows):
     passed = failed = opened = 0
     for level, item, ok, text in items:
         if ok:
-            print(f"pass  {level}:own:{item}  {text}")
+            print(f"pass  own:{level}:{item}  {text}")
             passed += 1
             continue
         covering = [row for row in rows
@@ -245,10 +246,10 @@ def judge(items, rows):
         for row in covering:
             row["used"] = True
         if covering:
-            print(f"OPEN  {level}:own:{item}  {text} [open: {covering[0]['reason']}]")
+            print(f"OPEN  own:{level}:{item}  {text} [open: {covering[0]['reason']}]")
             opened += 1
         else:
-            print(f"FAIL  {level}:own:{item}  {text}")
+            print(f"FAIL  own:{level}:{item}  {text}")
             failed += 1
     for row in rows:
         if not row["used"]:

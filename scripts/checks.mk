@@ -78,8 +78,8 @@ check-layout-selftest:
 	@rm -rf $(LAYOUT_SELFTEST)
 	@mkdir -p $(LAYOUT_SELFTEST)
 	@: > $(LAYOUT_SELFTEST)/no_rows
-	@echo '*:own:*  every failure of the self-test is listed' > $(LAYOUT_SELFTEST)/all_rows
-	@echo 'wmr_tile:own:channels  a row that no failure needs' > $(LAYOUT_SELFTEST)/stale_row
+	@echo 'own:*:*  every failure of the self-test is listed' > $(LAYOUT_SELFTEST)/all_rows
+	@echo 'own:wmr_tile:channels  a row that no failure needs' > $(LAYOUT_SELFTEST)/stale_row
 	@sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/slvt_tile.def
 	@awk 'NR == FNR { if (/^COMPONENTS/) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
 	    else if (inside && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && ++cells % 2) dropped++; next } \
@@ -92,19 +92,19 @@ check-layout-selftest:
 	@sed '/^END COMPONENTS/,$$d' $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/cut_tile.def
 	$(call expect,slvt,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/slvt_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/slvt.log,1,own layout checks: FAIL, \
-	  FAIL/wmr_tile:own:slvt_cells FAIL/wmr_tile:own:slvt_area FAIL/wmr_engine:own:slvt_cells_all FAIL/wmr_engine:own:slvt_area_all)
+	  FAIL/own:wmr_tile:slvt_cells FAIL/own:wmr_tile:slvt_area FAIL/own:wmr_engine:slvt_cells_all FAIL/own:wmr_engine:slvt_area_all)
 	$(call expect,sparse,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/sparse_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/sparse.log,1,own layout checks: FAIL, \
-	  FAIL/wmr_tile:own:utilization FAIL/wmr_tile:own:cells)
+	  FAIL/own:wmr_tile:utilization FAIL/own:wmr_tile:cells)
 	$(call expect,channel,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_SELFTEST)/moved_tile.def \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/channel.log,1,own layout checks: FAIL, \
-	  FAIL/wmr_engine:own:channels)
+	  FAIL/own:wmr_engine:channels)
 	$(call expect,listed,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/slvt_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/all_rows,$(LAYOUT_SELFTEST)/listed.log,0,own layout checks: OPEN, \
-	  OPEN/wmr_tile:own:slvt_cells OPEN/wmr_engine:own:slvt_area_all)
+	  OPEN/own:wmr_tile:slvt_cells OPEN/own:wmr_engine:slvt_area_all)
 	$(call expect,stale,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/stale_row,$(LAYOUT_SELFTEST)/stale.log,1,own layout checks: FAIL, \
-	  FAIL/pending/wmr_tile:own:channels)
+	  FAIL/pending/own:wmr_tile:channels)
 	$(call expect,cut,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/cut_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/cut.log,2,own layout checks: ERROR,)
 	$(call expect,missing,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_SELFTEST)/none.def \
@@ -135,16 +135,16 @@ flat-timing: $(FLAT_ITEMS)
 # verdict must also list a failure that a row covers as open, fail a row that nothing needs,
 # and fail on missing or unfinished results.
 flat-timing-selftest: $(FLAT_SELFTEST)/func_slow.items
-	@echo '*:own:flat_*  every failure of the self-test is listed' > $(FLAT_SELFTEST)/all_rows
-	@echo 'wmr_engine:own:flat_setup/scan/slow  a row that no failure needs' > $(FLAT_SELFTEST)/stale_row
+	@echo 'own:*:flat_*  every failure of the self-test is listed' > $(FLAT_SELFTEST)/all_rows
+	@echo 'own:wmr_engine:flat_setup/scan/slow  a row that no failure needs' > $(FLAT_SELFTEST)/stale_row
 	@: > $(FLAT_SELFTEST)/no_rows
 	@head -n 3 $(FLAT_SELFTEST)/func_slow.items > $(FLAT_SELFTEST)/unfinished.items
 	$(call expect,half_period,env FLAT_PENDING=$(FLAT_SELFTEST)/no_rows FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/half_period.log,1,flat timing: FAIL,FAIL/wmr_engine:own:flat_setup/func/slow)
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/half_period.log,1,flat timing: FAIL,FAIL/own:wmr_engine:flat_setup/func/slow)
 	$(call expect,listed,env FLAT_PENDING=$(FLAT_SELFTEST)/all_rows FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/listed.log,0,flat timing: OPEN,OPEN/wmr_engine:own:flat_setup/func/slow)
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/listed.log,0,flat timing: OPEN,OPEN/own:wmr_engine:flat_setup/func/slow)
 	$(call expect,stale,env FLAT_PENDING=$(FLAT_SELFTEST)/stale_row FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/stale.log,1,flat timing: FAIL,FAIL/pending/wmr_engine:own:flat_setup/scan/slow)
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/stale.log,1,flat timing: FAIL,FAIL/pending/own:wmr_engine:flat_setup/scan/slow)
 	@env FLAT_PENDING=$(FLAT_SELFTEST)/no_rows FLAT_RESULTS="$(FLAT_SELFTEST)/none.items" $(FLAT_VERDICT) \
 	  > $(FLAT_SELFTEST)/missing.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "self-test missing: exit 0 without results"; exit 1; fi; \

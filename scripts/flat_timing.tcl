@@ -33,11 +33,11 @@ if {$step eq "verdict"} {
     foreach line [split [read $file] \n] {
         if {![regexp {^(\S+)\s*(.*)$} $line -> key reason] || [string match #* $key]} continue
         set parts [split $key :]
-        if {[lindex $parts 1] ne "own" || ![string match flat_* [join [lrange $parts 2 end] :]]} continue
+        if {[lindex $parts 0] ne "own" || ![string match flat_* [join [lrange $parts 2 end] :]]} continue
         if {$reason eq ""} {
             error "$::env(FLAT_PENDING): $key gives no reason"
         }
-        lappend rows [list $key [lindex $parts 0] [join [lrange $parts 2 end] :] $reason]
+        lappend rows [list $key [lindex $parts 1] [join [lrange $parts 2 end] :] $reason]
     }
     close $file
 
@@ -64,7 +64,7 @@ if {$step eq "verdict"} {
                     }
                     lassign $fields kind level item ok text
                     if {$ok eq "pass"} {
-                        lappend verdicts "pass  $level:own:$item  $text"
+                        lappend verdicts "pass  own:$level:$item  $text"
                         incr passed
                         continue
                     }
@@ -77,10 +77,10 @@ if {$step eq "verdict"} {
                         }
                     }
                     if {$reason ne ""} {
-                        lappend verdicts "OPEN  $level:own:$item  $text \[open: $reason\]"
+                        lappend verdicts "OPEN  own:$level:$item  $text \[open: $reason\]"
                         incr opened
                     } else {
-                        lappend verdicts "FAIL  $level:own:$item  $text"
+                        lappend verdicts "FAIL  own:$level:$item  $text"
                         incr failed
                     }
                 }
