@@ -16,6 +16,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 foreach name {scan_en test_mode} {
     set bterm [$block findBTerm $name]
+    # The tile's resets are synchronous, so test_mode reaches nothing here and gets no buffer.
+    if {[llength [[$bterm getNet] getITerms]] == 0} {
+        puts "$name: no load, no port buffer"
+        continue
+    }
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 1.5]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location $location \
