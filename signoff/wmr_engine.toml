@@ -38,3 +38,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[power]
+from_ns = "window_start_ns"    # the workload's measured window, after loading and warm-up
+to_ns = "window_end_ns"

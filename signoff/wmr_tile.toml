@@ -47,3 +47,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "tq_data[15]", "tq_data[16]", "tq_data[17]", "tq_data[18]", "tq_data[19]", "tq_data[20]",
+    "tq_data[21]", "tq_data[22]", "tq_data[23]", "tq_data[48]", "tq_data[49]", "tq_data[50]",
+    "tq_data[51]", "tq_data[52]", "tq_data[53]", "tq_data[54]", "tq_data[55]", "tq_data[56]",
+    "tq_data[57]", "tq_data[58]", "tq_data[63]"
+]
+reason = "reserved bits of the query lane, which the interface specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rg_wdata"]
+reason = "tile registers are read-only, so a write is acknowledged and its data ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile resets synchronously and has no reset synchronizer for test mode to bypass"
+
+[power]
+from_ns = "window_start_ns"    # the workload's measured window, after loading and warm-up
+to_ns = "window_end_ns"
