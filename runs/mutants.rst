@@ -136,3 +136,48 @@ Not done
 
 CI run after the new tests (mutants-2): 30 of 30 caught over all modules and 19 of 20 in
 control logic. Survivor 105 remains, for the reason given above.
+
+Tile-level survivors (mutants-3)
+--------------------------------
+
+The first whole sign-off runs of the tile drew mutants inside the tile, tested where it stands
+in the engine bench, and caught 29 of 30 over all modules and 17 to 18 of 20 in control logic
+(the draw moves with the netlist). Four survived.
+
+Survivor 11 leaves context 23 out of the load path's all-idle term, and survivor 98 holds
+``!address[11]`` at 1 in the load path's beat address. Both now fail the bench:
+
+- The edges run fills contexts 0 to 22 of every tile, then sends a rank that lands in context
+  23 and, by the bench's schedule, finishes at least four cycles after the others. A load header
+  for all six tiles follows while context 23 alone is busy, with a start-table value that
+  differs from the tile's. The late rank must be answered from the old table, because a header
+  is taken only when every context is idle. With the mutant in all six tiles, or in tile 3
+  alone, the run fails at cycle 9231 or 9235 on that rank.
+- The loads run sends every tile a final zero-count packet that starts at beat address 2047
+  and has 2,052 beats, all past the end of the region, so the image must not change. If the
+  beat address wrapped at 4096 the last three beats would overwrite the zero counts. With the
+  mutant the run fails at cycle 21989 on a wrong answer.
+
+These add 6,078 cycles to the bench (from 153,760 to 159,838), which still simulates in under
+30 s.
+
+Survivor 110 removes the reset of ``request_valid``, the register that takes ``rg_valid`` at the
+tile's edge. The register then follows ``rg_valid`` during reset too, so the tile differs only
+when ``rg_valid`` is high at an edge at which its registered reset is still low. The engine
+never drives a tile so. A tile's ``rg_valid`` is the ``access_valid`` register of its column
+node, which ``column_rst_n`` clears, and the tile's reset pin and ``column_rst_n`` are registers
+with the same input, which the tile registers once more. Whenever the tile's registered reset
+is low, ``access_valid`` was already low. A copy with the mutant in all six tiles passed all
+eleven runs. We ran no proof, and a bench of the tile alone could catch it by raising
+``rg_valid`` in the last cycle of a tile reset.
+
+Survivor 107 removes the reset term from a bank pipeline's clock-gate enable, as survivor 105
+does for a context. Its argument is the same: the gated registers are written by the first
+valid step or loader write before anything reads them. We ran neither a proof nor a mutated
+copy for it.
+
+For survivor 105, a copy with the reset term removed in all 240 contexts passed all eleven runs
+of the new bench, which agrees with the argument above and does not prove it.
+
+The whole mutant check has not been run on the bench with these tests; the CI run of the
+engine's mutant check does so.
