@@ -692,17 +692,20 @@ Run              What it checks
 workload         Uniform random rank queries to every tile at full rate. It prints FIGURE
                  contexts and FIGURE min_tile_steps_per_cycle (eight times the lowest
                  tile's results a cycle), and its activity gives the power.
-edges            Positions 0, 16,383, 16,384 and 16,385, symbols 0 and 255.
+edges            Positions 0, 16,383, 16,384 and 16,385, symbols 0 and 255, and a load
+                 header that waits for one late query in context 23.
 errors           Tiles 6 and 7, bad positions and an unloaded tile, under backpressure.
 stalls           Random gaps on all streams, partly valid beats, several lanes for one tile.
-loads            A second shard loaded while queries flow to every tile.
+loads            A second shard loaded while queries flow to every tile, and a packet
+                 wholly past the end of its region, which must change nothing.
 core_reset       rst_n at its minimum length in mid-traffic and mid-load, an access in the
                  first cycle after it, then a reload.
 ring_reset       ring_rst_n in mid ring access, an access right after it.
 both_resets      Both at their minimum lengths from a random start state and in
                  mid-traffic.
 ring_core_reset  A core reset in each ring_clk phase of a ring access.
-reset_ready      Each reset asserted while its stream's valid is high.
+reset_ready      Each reset asserted while its stream's valid is high, then releases and
+                 traffic with test_mode high.
 registers        Every ring register and target, one request at a time.
 ===============  ============================================================================
 
