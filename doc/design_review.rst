@@ -11,10 +11,13 @@ settled in the design specification.
 
 The last column names the testbench run, harness or flow run that checks
 each case. Every testbench run named here and the grant-trace harness pass
-on the RTL (runs bench-1 and mutants-1 in the run table). The four-state
-simulation after reset, the engine's clock and slack checks after its clock
-tree, flat timing across the levels and the engine's IR-drop run have not
-been made yet.
+on the RTL (runs bench-1 and mutants-2 in the run table). The four-state
+simulation after reset passes on both routed netlists, flat timing across
+the levels passes in every mode at SS and FF, and the engine's clock and
+slack checks pass in its whole sign-off run (runs engine-3 and signoff-1).
+The engine's IR-drop run with each tile's full power on its pins failed in
+its first whole run and is repeated on the finished layout (see the run
+table).
 
 .. list-table::
    :header-rows: 1

@@ -84,15 +84,16 @@ inside the engine.
 Outline and pins
 ================
 
-The engine's pins were placed by the pin placer on the placed engine,
-first run. Their exact order will be fixed in the engine abstract.
+The engine's pins are placed by the pin placer on M4 alone, one track
+apart, and the routed engine (run engine-3) has them as below. The
+engine abstract of a routed engine gives the exact order.
 
 =========  =====  ===========  =========================  ================================
 Edge       Pins   Layers       y range                    Ports
 =========  =====  ===========  =========================  ================================
-West       675    M4 and M6    173.8 to 223.6 um          Queries, results, ring, scan,
+West       675    M4           173.8 to 223.6 um          Queries, results, ring, scan,
                                                           test, clocks and resets
-East       67     M4 and M6    195.3 to 202.3 um          Loader
+East       67     M4           195.9 to 204.6 um          Loader
 =========  =====  ===========  =========================  ================================
 
 The supply pins are on M9 (see Power).
@@ -217,17 +218,25 @@ derived from the loader credits and has not been measured.
 After a core reset in the middle of a load, the host must start again
 with a header and reload every tile in full.
 
+Hand-off views
+==============
+
+``make layout`` builds, for each level, the GDS (``final.gds``), the netlist
+(``final.v``), the parasitics (``final.spef``, one set of extraction rules
+serves every corner) and the placed and routed database. The tile's abstract
+(``views/wmr_tile.lef``) and its Liberty at the slow, typical and fast
+corners (``views/wmr_tile_*.lib``) come from the routed tile, each view in a
+session with its corner alone and from constraints without the port driving
+cell. ``make engine-views`` writes the engine's own abstract and Liberty in
+the same way, with the tile's view of each corner inside. The engine's
+models leave out the ready gates' path delays from the reset pins (the
+timer writes no exception that names an end point), so those bounds hold
+only as the constraints give them. The constraints of both levels are in
+``constraints/``.
+
 Not yet delivered
 =================
 
-The engine is not signed off. The following are still missing:
+The engine is not signed off, and the following are still missing:
 
-- the routed layout of the tile and of the engine (both have been placed
-  only, in their first runs)
-- the GDS of either level, and the engine abstract with its final pin
-  order
-- timing views after the clock tree (Liberty and SPEF) for the tile and
-  the engine, so no port budget has yet been checked against a built
-  clock tree
-- the static IR-drop and power analysis of both levels
 - the shard mirroring revision and its ECO script

@@ -130,3 +130,34 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/gds.stamp
 	  -rd tech_file=$(ENGINE_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(ENGINE_DIR)/gds.log 2>&1
 
 engine-gds: $(ENGINE_DIR)/final.gds
+
+# HAND-OFF VIEWS
+# The engine's abstract and one timing view a corner, each view in a session with that corner
+# alone, for the chip level. The tile's views of the same corner stand in for the tiles.
+ENGINE_VIEW_DIR = $(ENGINE_DIR)/views
+ENGINE_VIEW_LIBS_slow = $(ASAP7_SS_LIBS) $(TILE_VIEW_DIR)/$(TILE)_slow.lib
+ENGINE_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS)) $(TILE_VIEW_DIR)/$(TILE)_typical.lib
+ENGINE_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS)) $(TILE_VIEW_DIR)/$(TILE)_fast.lib
+
+$(ENGINE_DIR)/abstract.stamp: $(ENGINE_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(ENGINE_DIR)/final.odb flow/engine_abstract.tcl $(ENGINE_OPEN) $(ENGINE_TILE_LEF),$(ENGINE_ENV))
+
+$(ENGINE_VIEW_DIR)/$(ENGINE).lef: $(ENGINE_DIR)/abstract.stamp
+	@echo "engine abstract, log in $(ENGINE_DIR)/abstract.log"
+	@env $(ENGINE_ENV) $(call place_and_route,flow/engine_abstract.tcl,$(ENGINE_DIR)/abstract.log)
+
+# $(call engine_view,CORNER)
+define engine_view
+$(ENGINE_DIR)/view_$(1).stamp: $(ENGINE_DIR)/final.odb FORCE
+	$$(call stamp_inputs,$(ENGINE_DIR)/final.odb flow/timing_view.tcl $(FLOW_COMMON) $(ENGINE_SDC) $$(ENGINE_VIEW_LIBS_$(1)),$$(ENGINE_ENV) $(1))
+
+$(ENGINE_VIEW_DIR)/$(ENGINE)_$(1).lib: $(ENGINE_DIR)/view_$(1).stamp
+	@echo "engine timing view $(1), log in $(ENGINE_DIR)/view_$(1).log"
+	@env $$(ENGINE_ENV) FLOW_LIBS="$$(ENGINE_VIEW_LIBS_$(1))" FLOW_VIEW_CORNER=$(1) \
+	  $$(call place_and_route,flow/timing_view.tcl,$(ENGINE_DIR)/view_$(1).log)
+endef
+
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call engine_view,$(corner))))
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(TILE_VIEW_CORNERS),$(ENGINE_VIEW_DIR)/$(ENGINE)_$(corner).lib)

@@ -12,7 +12,7 @@ read_db $::env(FLOW_STAGE_DIR)/final.odb
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The model counts the driving cell of the clk port into every arc (about 25 ps), so the
-# constraints are read from a copy without set_driving_cell. The engine drives the tile pins
+# constraints are read from a copy without set_driving_cell. The level above drives the pins
 # with its own cells, which its timing sees directly.
 set file [open $::env(FLOW_SDC)]
 set lines [split [read $file] \n]
@@ -44,9 +44,9 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# ROUTED TILE
-# The views come from the finished tile, so its arcs carry the insertion delay of its own tree,
-# which the engine's tree allows for, and the wires as extracted.
+# FINISHED LAYOUT
+# The views come from the finished layout, so their arcs carry the insertion delay of the
+# level's own tree, which the tree above allows for, and the wires as extracted.
 extract_parasitics -ext_model_file $::env(FLOW_KIT_DIR)/rcx_patterns.rules -for_timing
 report_clock_latency -digits 1 > [report_file view_${corner}_latency.rpt]
 report_checks -path_delay max -format end -group_path_count 5 -digits 1 > [report_file view_${corner}_setup.rpt]
