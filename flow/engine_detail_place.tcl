@@ -23,6 +23,41 @@ repair_design
 
 repair_timing -setup
 
+# PORT BUFFERS AFTER REPAIR
+# Repair takes out buffers that it finds slow, and on ring_rst_n it once left the reset
+# synchronizer's logic on the pin. The loads of any input that meet logic are therefore put
+# behind a buffer of their own, buffers already on the net staying there, and every buffer on a
+# port's net is then kept as it is.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk ring_clk} || $net eq "NULL"} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend logic [sta::db_to_sta_pin $iterm]
+        }
+    }
+    if {![llength $logic]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $logic \
+        -buffer_name ${name}_input -net_name ${name}_buffered
+    puts "input buffer added on $name for [llength $logic] loads"
+}
+
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "port buffers kept: $kept"
+
 # LEGALISE
 join_fences
 detailed_placement
