@@ -100,3 +100,93 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`mutants`
+   * - tile-4
+     - wmr_tile
+     - detailed route, fill, GDS, views from the routed tile
+     - +41.0 (+39.4 at sign-off)
+     - 0
+     - +10.3 at FF (+9.4 at sign-off)
+     - 0 (global route)
+     - 0 (router and sign-off deck)
+     - 7,978
+     - :doc:`engine_route`, :doc:`signoff`
+   * - engine-3
+     - wmr_engine
+     - clock trunk and taps, detailed route, fill, GDS
+     - +63.0
+     - 0
+     - +10.1 at FF
+     - 0 (global route)
+     - 0 (router)
+     - 8,296
+     - :doc:`engine_route`, :doc:`signoff`
+   * - signoff-1
+     - both
+     - whole sign-off runs of tile-4 and engine-3
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`signoff`
+   * - tile-5
+     - wmr_tile
+     - tile-4 without the test_mode port buffer, supply pins split in the abstract
+     - +34.1 at sign-off
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0 (global route)
+     - 0 (router and sign-off deck)
+     - 7,970
+     - :doc:`signoff`
+   * - engine-4
+     - wmr_engine
+     - rebuilt on tile-5's views, routed, GDS
+     - +35.3
+     - 0
+     - +9.5 at FF
+     - 0 (global route)
+     - 0 (router)
+     - not recorded
+     - :doc:`signoff`
+   * - signoff-2
+     - both
+     - whole sign-off runs of tile-5 (SIGNOFF PASS) and engine-4
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`signoff`
+   * - engine-5
+     - wmr_engine
+     - engine-4 with every input buffer kept through repair
+     - +41.1
+     - 0
+     - +9.0 at FF
+     - 0 (global route)
+     - 0 (router)
+     - 8,300
+     - :doc:`signoff`
+   * - coverage-1
+     - both
+     - sign-off coverage check after the test_mode runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff`
+   * - mutants-3
+     - wmr_tile
+     - mutants inside the tile, in the whole runs of signoff-1 and signoff-2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`

@@ -1,0 +1,90 @@
+Whole sign-off runs
+===================
+
+The sign-off command was run in full, every mode at every corner, on the routed tile (tile-4)
+and the routed engine (engine-3). Each run took 75 to 80 minutes on four jobs, most of it in the
+mutant and gate-level simulation checks.
+
+First runs (signoff-1)
+----------------------
+
+The first run of each level was made with the pending list as it stood before any whole run,
+so most of its failures were rows under which nothing failed any more. The real misses were
+few.
+
+Tile, every check but three passed outright:
+
+- structure: 54 unread inputs, the query lane's reserved bits (15 to 23, 48 to 58 and 63), the
+  write data of the read-only tile registers and ``test_mode``, which the tile does not need
+  because it resets synchronously. They are listed under ``[[allow]]`` with their reasons.
+  The tile's ``test_mode`` port buffer, which drove nothing, is no longer inserted.
+- record: no row in ``runs/signoff.csv`` yet.
+- Figures: setup +39.4 ps at SS, hold +9.4 ps at FF, port skew 15.3 ps, clock slew 31.2 ps,
+  94.0 mW in the workload window (69.4 mW of it in the SRAMs), static drop 1.06% of 1.5%,
+  no router or deck marker (the deck ran on 65 of 324 windows, and 28,558 markers in 13 rules
+  that stock blocks break too were not judged), 100% line and branch coverage, mutants 29 of 30
+  and 18 of 20.
+
+The tile's mutant check named three survivors at this level: 11 (one context's idle bit stuck
+at 1 in the load path's all-idle), 98 (``!address[11]`` stuck at 1 in the load path) and 110
+(the register port's reset of ``request_valid`` lost). Each needs a better test.
+
+Engine:
+
+- structure: 80 unread inputs (the query lanes' reserved bits) and 68 constant outputs (the
+  result lanes' zero fields), now listed with their reasons.
+- crossings: the ring nodes' handshakes, held fields and read data, both resets and the tiles'
+  scan inputs had no entries, and in capture mode the raw resets pass around their
+  synchronizers. Each now has an entry with its scheme and reason.
+- ir: 5.25% on VDD and 5.14% on VSS against 1.5%, at the middle of tiles 3 and 2::
+
+      fail drop/VDD: 5.249 % (at most 1.5), 36.7 mV at u_tile3 (266.112, 86.352)
+
+  The currents show why: the analysis loads a hardened block at the middle of each supply pin
+  shape, so every whole M6 strap of a tile drew its share at x = 266.112, and the current ran
+  4 um along the strap to the nearest M7 strap and then all of it up that one strap. Tiles 4
+  and 5, which have an M7 strap close to their middle, read about 3%. Inside the tile each M6
+  strap is fed by the M5 straps every 5.4 um, so the tile's abstract now splits each supply pin
+  into pieces around its M5 straps, and the load falls along the strap as it does in the tile.
+- Every other check that finished failed only on rows under which nothing failed any more:
+  the clock check (port registers within the window of the mean arrival at every corner),
+  slack in every mode and corner, electrical, routing, LVS, equivalence, the gate-level runs,
+  coverage and mutants (30 of 30 and 19 of 20, survivor 105). The run was stopped during DRC,
+  since the finished layout had been replaced by then.
+
+Coverage (coverage-1)
+---------------------
+
+The coverage check, over all runs together, reached 100% of the tile's 363 lines and 119
+branches and of the engine's 719 lines and 240 branches, with no exclusion. One branch of the
+engine, the reset synchronizer's test-mode bypass, was reached only after the reset_ready run
+was given a phase with ``test_mode`` high. The empty default of the load path's region case is
+not counted by the check.
+
+Second runs (signoff-2)
+-----------------------
+
+The second runs were made from a clean clone of the repository, with the layout built there
+(tile-5 and engine-4, seven threads), so that the engine's run finds the tile's run beside it.
+The lock check has nothing to compare in such a clone and reads N/A.
+
+The tile ended ``SIGNOFF PASS wmr_tile: 26 passed``, and its figures are in
+``runs/signoff.csv``::
+
+    setup_slack_ns=0.034133 hold_slack_ns=0.00934 power_mw=94.028 ir_drop_pct=1.056
+    port_skew_ns=0.0151 clock_skew_ns=0.0277 clock_slew_ps=31.5 placed_cells=51610
+    utilisation_pct=56.87 mutants_percent=96.7 control_mutants_percent=85.0
+
+Its mutant check left survivors 11, 98, 107 and 110, all of which the bars allow. The bench now
+catches 11 and 98 (see the mutants record), and 107 and 110 are argued there.
+
+On the engine, with the tile's split supply pins, the static drop check passed on both nets
+(0.49% on VDD and 0.41% on VSS, from the run's voltage tables, against 1.5%),
+and every check up to the clock, slack and gate-level checks passed but one:
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+
+Setup repair before legalisation had taken out the buffer on ``ring_rst_n``. The engine flow
+now buffers any input whose loads meet logic after that repair and keeps every port buffer
+from later repairs (engine-5, +41.1 ps setup and +9.0 ps hold in the flow's timing). A whole
+run of engine-5 has not been made yet.
