@@ -87,7 +87,12 @@ and every check up to the clock, slack and gate-level checks passed but one:
 Setup repair before legalisation had taken out the buffer on ``ring_rst_n``. The engine flow
 now buffers any input whose loads meet logic after that repair and keeps every port buffer
 from later repairs (engine-5, +41.1 ps setup and +9.0 ps hold in the flow's timing). A run of
-the electrical and slack checks alone on engine-5 passed both (19 of 19 and 63 of 63 items),
-and its finished netlist is proved equal to the RTL. A whole run of engine-5 has not been made
-yet, so the engine is not signed off. The DRC and mutant checks of engine-4's run had not
-finished when this record was written.
+the electrical, slack and clock checks alone on engine-5 passed all three (19 of 19, 63 of 63
+and 24 of 24 items; setup +35.8 ps at SS, hold +9.1 ps at FF), and its finished netlist is
+proved equal to the RTL. A whole run of engine-5 has not been made yet, so the engine is not
+signed off. In engine-4's run the mutant check passed (30 of 30 and 19 of 20); its DRC check
+had not finished when this record was written.
+
+With the bench that catches the tile-level survivors, the engine's lock, design, bench,
+coverage and mutant checks pass together (100% lines and branches, mutants 30 of 30 and 19 of
+20, survivor 105), as CI runs them.
