@@ -10,9 +10,27 @@ CELL_BAND = 0.20
 CELL_ESTIMATES = {"tile": 50000, "top": 30000, "all": 330000}
 TILE_MASTER = "wmr_tile"
 TILE_COUNT = 6
+CONTEXTS = 40
+BANKS = 8
+TOP_CLOCK_GATES = 0            # the top's units instantiate no wmr_clock_gate
+RESET_SYNCHRONIZERS = ("u_core_reset_sync", "u_ring_reset_sync", "u_core_reset_ring_sync")
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+
+CLOCK_GATE = re.compile(r"ICG")
+SCAN_FLOP = re.compile(r"SDF")
+PLAIN_FLOP = re.compile(r"DFF|ASYNC|DHL|DLL")
+GATED_CONTEXT = re.compile(r"(^|\.)g_context\[(\d+)\]\.")
+GATED_BANK = re.compile(r"(^|\.)g_bank\[(\d+)\]\.")
+RESET_SYNC_FLOP = re.compile(rf"({'|'.join(RESET_SYNCHRONIZERS)})\.(first|second)(\$|$)")
+
+# Rows without a colon are the project's own, the rest the sign-off command's. Each own key
+# starts with the check that judges it: tile_ and engine_ are judged here, flat_ by flat
+# timing, scan_shift_ and four_state_ by those simulations.
+OWN_KEY = re.compile(r"[a-z0-9*]+(_[a-z0-9*]+)*")
+OWN_PREFIXES = ("tile_", "engine_", "flat_", "scan_shift_", "four_state_")
+LAYOUT_PREFIXES = ("tile_", "engine_")
 
 # Fill and decap cells are CORE SPACER in the kit, taps CORE WELLTAP.
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
@@ -207,9 +225,6 @@ def tally(layout, masters):
 
 
 # PENDING ROWS
-# A row own:LEVEL:ITEM names one item or, with *, several. The sign-off command takes rows
-# that begin with a configuration's name as its own, so these begin with own. Items of flat timing start with
-# flat_ and are judged there, so this check takes every other own row.
 def read_pending(path):
     rows = []
     try:
@@ -220,42 +235,64 @@ def read_pending(path):
         words = line.split(None, 1)
         if not words or words[0].startswith("#"):
             continue
-        parts = words[0].split(":", 2)
-        if len(parts) < 2 or parts[0] != "own":
+        key = words[0]
+        if ":" in key:
+            name = key.split(":", 1)[0]
+            if name == "own" or name.startswith(OWN_PREFIXES):
+                raise Unreadable(f"{path}:{number}: {key} looks like an own row, and own keys have no colon")
             continue
-        if len(parts) != 3 or not parts[2]:
-            raise Unreadable(f"{path}:{number}: an own row names its item: {words[0]}")
-        if parts[2].startswith("flat_"):
+        if not OWN_KEY.fullmatch(key) or not key.startswith(OWN_PREFIXES):
+            raise Unreadable(f"{path}:{number}: unreadable own key {key}, expected one of "
+                             f"{', '.join(prefix + '...' for prefix in OWN_PREFIXES)} in lower case")
+        if not key.startswith(LAYOUT_PREFIXES):
             continue
         reason = words[1].strip() if len(words) > 1 else ""
         if not reason:
-            raise Unreadable(f"{path}:{number}: {words[0]} gives no reason")
-        rows.append({"key": words[0], "level": parts[1], "item": parts[2], "reason": reason, "used": False})
+            raise Unreadable(f"{path}:{number}: {key} gives no reason")
+        rows.append({"key": key, "reason": reason, "used": False})
     return rows
 
 
 def judge(items, rows):
     passed = failed = opened = 0
-    for level, item, ok, text in items:
+    for key, ok, text in items:
         if ok:
-            print(f"pass  own:{level}:{item}  {text}")
+            print(f"pass  {key}  {text}")
             passed += 1
             continue
-        covering = [row for row in rows
-                    if fnmatch.fnmatchcase(level, row["level"]) and fnmatch.fnmatchcase(item, row["item"])]
+        covering = [row for row in rows if fnmatch.fnmatchcase(key, row["key"])]
         for row in covering:
             row["used"] = True
         if covering:
-            print(f"OPEN  own:{level}:{item}  {text} [open: {covering[0]['reason']}]")
+            print(f"OPEN  {key}  {text} [open: {covering[0]['reason']}]")
             opened += 1
         else:
-            print(f"FAIL  own:{level}:{item}  {text}")
+            print(f"FAIL  {key}  {text}")
             failed += 1
     for row in rows:
         if not row["used"]:
             print(f"FAIL  pending/{row['key']}  nothing fails under this row: remove the row")
             failed += 1
     return passed, failed, opened
+
+
+# CLOCK GATES AND FLOPS
+# DEF escapes the brackets of bus and generate names, which are printed and matched without.
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def sequentials(layout):
+    found = {"gates": [], "scan": [], "plain": []}
+    for component in layout["components"]:
+        master = component["master"]
+        if CLOCK_GATE.match(master):
+            found["gates"].append(plain_name(component["name"]))
+        elif SCAN_FLOP.match(master):
+            found["scan"].append(plain_name(component["name"]))
+        elif PLAIN_FLOP.match(master):
+            found["plain"].append((plain_name(component["name"]), master))
+    return found
 
 
 def share(part, whole):
@@ -293,14 +330,14 @@ def main():
     whole = {key: top_sums[key] + copies * tile_sums[key] for key in ("cells", "area", "slvt_cells", "slvt_area")}
 
     # SLVT SHARE
-    levels = (("wmr_tile", "", "tile", tile_sums), ("wmr_engine", "", "top", top_sums),
-              ("wmr_engine", "_all", f"top and {copies} tiles", whole))
-    for level, suffix, scope, sums in levels:
+    levels = (("tile", "tile", tile_sums), ("engine_top", "top", top_sums),
+              ("engine", f"top and {copies} tiles", whole))
+    for level, scope, sums in levels:
         by_count = share(sums["slvt_cells"], sums["cells"])
         by_area = share(sums["slvt_area"], sums["area"])
-        items.append((level, f"slvt_cells{suffix}", by_count <= SLVT_LIMIT_PCT,
+        items.append((f"{level}_slvt_cells", by_count <= SLVT_LIMIT_PCT,
                       f"{scope}: {by_count:.1f}% SLVT by count ({sums['slvt_cells']:,} of {sums['cells']:,}), at most {SLVT_LIMIT_PCT:.0f}%"))
-        items.append((level, f"slvt_area{suffix}", by_area <= SLVT_LIMIT_PCT,
+        items.append((f"{level}_slvt_area", by_area <= SLVT_LIMIT_PCT,
                       f"{scope}: {by_area:.1f}% SLVT by area ({sums['slvt_area']:,.1f} of {sums['area']:,.1f} um2), at most {SLVT_LIMIT_PCT:.0f}%"))
     for scope, sums in (("tile", tile_sums), ("top", top_sums)):
         flavours = ", ".join(f"{name} {sums['by_vt'].get(name, 0):,}" for name in ("RVT", "LVT", "SLVT"))
@@ -310,7 +347,7 @@ def main():
     area = core_area(tile, sites)
     utilization = 100.0 * tile_sums["used_area"] / area
     low, high = UTILIZATION_PCT
-    items.append(("wmr_tile", "utilization", low <= utilization <= high,
+    items.append(("tile_utilization", low <= utilization <= high,
                   f"tile: {utilization:.1f}% of the {area:,.1f} um2 core (cells, taps and macros, no fill), within {low:.0f} to {high:.0f}%"))
 
     # CHANNELS BETWEEN TILES
@@ -334,7 +371,7 @@ def main():
     shape = [len(tile_row) for tile_row in tile_rows]
     ok = shape == [3, 3] and all(0.0 <= gap <= CHANNEL_LIMIT_UM for gap, _, _ in gaps)
     listing = ", ".join(f"{west} to {east} {gap:.2f} um" for gap, west, east in gaps)
-    items.append(("wmr_engine", "channels", ok,
+    items.append(("engine_channels", ok,
                   f"rows of {shape} tiles; {listing or 'no neighbours'}; at most {CHANNEL_LIMIT_UM:.0f} um, no overlap"))
     if len(tile_rows) == 2:
         lower, upper = sorted(tile_rows, key=lambda tile_row: tile_row[0][0][1])
@@ -342,19 +379,57 @@ def main():
         print(f"info  spine between the tile rows {spine:.2f} um high")
 
     # PLACED CELLS
-    counts = (("wmr_tile", "cells", "tile", tile_sums["cells"]),
-              ("wmr_engine", "cells", "top", top_sums["cells"]),
-              ("wmr_engine", "cells_all", "all", whole["cells"]))
-    for level, item, scope, count in counts:
+    counts = (("tile_cells", "tile", tile_sums["cells"]),
+              ("engine_top_cells", "top", top_sums["cells"]),
+              ("engine_cells", "all", whole["cells"]))
+    for key, scope, count in counts:
         estimate = CELL_ESTIMATES[scope]
         ok = abs(count - estimate) <= CELL_BAND * estimate
         label = scope
         if scope == "all":
             label = f"top and {copies} tiles"
             ok = ok and copies == TILE_COUNT
-        items.append((level, item, ok,
+        items.append((key, ok,
                       f"{label}: {count:,} standard cells against {estimate:,} +- {CELL_BAND * 100:.0f}%"))
     print(f"info  fill, tap and decap cells left out of every count and share: tile {tile_sums['physical']:,}, top {top_sums['physical']:,}")
+
+    # CLOCK GATES
+    # The tile needs a gate in every context and every bank, and the top holds exactly the
+    # gates of its RTL.
+    tile_found = sequentials(tile)
+    top_found = sequentials(engine)
+    contexts = {int(match.group(2)) for match in map(GATED_CONTEXT.search, tile_found["gates"]) if match}
+    banks = {int(match.group(2)) for match in map(GATED_BANK.search, tile_found["gates"]) if match}
+    missing = [f"context {index}" for index in range(CONTEXTS) if index not in contexts]
+    missing += [f"bank {index}" for index in range(BANKS) if index not in banks]
+    gates = len(tile_found["gates"])
+    text = (f"tile: {gates} clock gates, in {len(contexts)} of {CONTEXTS} contexts and {len(banks)} of {BANKS} banks, "
+            f"at least {CONTEXTS + BANKS}")
+    if missing:
+        text += f"; none in {', '.join(missing[:8])}{' and more' if len(missing) > 8 else ''}"
+    items.append(("tile_clock_gates", not missing and gates >= CONTEXTS + BANKS, text))
+    gates = len(top_found["gates"])
+    items.append(("engine_top_clock_gates", gates == TOP_CLOCK_GATES,
+                  f"top: {gates} clock gates, the RTL has {TOP_CLOCK_GATES}"))
+
+    # SCAN SHARE
+    # Every flop and latch is a scan flop but for the reset synchronizers of the top, whose
+    # asynchronous clear no scan flop of the kit has.
+    for level, scope, found, allowed in (("tile", "tile", tile_found, False), ("engine_top", "top", top_found, True)):
+        scan = len(found["scan"])
+        flops = scan + len(found["plain"])
+        strays = []
+        for name, master in found["plain"]:
+            synchronizer = allowed and RESET_SYNC_FLOP.match(name)
+            if not synchronizer:
+                strays.append(f"{name} ({master})")
+            print(f"info  {scope} non-scan flop {name} {master}{', reset synchronizer' if synchronizer else ''}")
+        text = f"{scope}: {share(scan, flops):.2f}% scan flops ({scan:,} of {flops:,})"
+        if strays:
+            text += f"; not a reset synchronizer: {', '.join(strays)}"
+        elif found["plain"]:
+            text += f"; the other {len(found['plain'])} are reset synchronizer flops"
+        items.append((f"{level}_scan_share", flops > 0 and not strays, text))
 
     passed, failed, opened = judge(items, rows)
     verdict = "FAIL" if failed else ("OPEN" if opened else "PASS")

@@ -72,14 +72,21 @@ endef
 
 # LAYOUT SELF-TEST
 # Each bad input is a copy of a real layout. Every standard cell of the tile becomes its SLVT
-# twin, half of the tile's standard cells go, a tile of the engine moves 20 um east, and a
-# tile DEF stops inside its components.
+# twin, half of the tile's standard cells go, a tile of the engine moves 20 um east, the tile's
+# clock gates become buffers, one scan flop of the tile becomes a plain flop, two scan flops
+# of the top become a clock gate and a plain flop, and a tile DEF stops inside its
+# components. A pending row in the old form, one not in lower-case words and a bare * must
+# each stop the check before it reads a layout.
 check-layout-selftest:
 	@rm -rf $(LAYOUT_SELFTEST)
 	@mkdir -p $(LAYOUT_SELFTEST)
 	@: > $(LAYOUT_SELFTEST)/no_rows
-	@echo 'own:*:*  every failure of the self-test is listed' > $(LAYOUT_SELFTEST)/all_rows
-	@echo 'own:wmr_tile:channels  a row that no failure needs' > $(LAYOUT_SELFTEST)/stale_row
+	@printf '%s\n' 'tile_*  every failure of the self-test is listed' 'engine_*  every failure of the self-test is listed' \
+	  > $(LAYOUT_SELFTEST)/all_rows
+	@echo 'engine_channels  a row that no failure needs' > $(LAYOUT_SELFTEST)/stale_row
+	@echo 'own:wmr_engine:cells  a row in the old form' > $(LAYOUT_SELFTEST)/old_row
+	@echo 'Tile-cells  a row that is not in lower-case words' > $(LAYOUT_SELFTEST)/bad_row
+	@echo '*  a row that names no check' > $(LAYOUT_SELFTEST)/bare_row
 	@sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/slvt_tile.def
 	@awk 'NR == FNR { if (/^COMPONENTS/) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
 	    else if (inside && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && ++cells % 2) dropped++; next } \
@@ -89,22 +96,58 @@ check-layout-selftest:
 	  { print }' $(LAYOUT_TILE_DEF) $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/sparse_tile.def
 	@awk '$$2 == "u_tile2" && $$3 == "wmr_tile" && $$6 == "(" { $$7 += 20000; sub(/^/, "    ") } { print }' \
 	  $(LAYOUT_ENGINE_DEF) > $(LAYOUT_SELFTEST)/moved_tile.def
+	@sed '/^COMPONENTS/,/^END COMPONENTS/s/ ICG[A-Za-z0-9]*_ASAP7_75t_\([SLR]*\) / BUFx2_ASAP7_75t_\1 /' $(LAYOUT_TILE_DEF) \
+	  > $(LAYOUT_SELFTEST)/ungated_tile.def
+	@! cmp -s $(LAYOUT_TILE_DEF) $(LAYOUT_SELFTEST)/ungated_tile.def || { echo "no clock gate in $(LAYOUT_TILE_DEF)"; exit 1; }
+	@awk -v victim=$(LAYOUT_SELFTEST)/plain_flop.name \
+	  '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !done && $$1 == "-" && $$3 ~ /^SDFHx1_ASAP7_75t_/ && $$2 !~ /sync/ { \
+	    sub(/SDFHx1_/, "DFFHQNx1_", $$3); sub(/^/, "    "); name = $$2; gsub(/\\/, "", name); print name > victim; done = 1 } \
+	  { print }' $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/plain_flop_tile.def
+	@test -s $(LAYOUT_SELFTEST)/plain_flop.name || { echo "no SDFHx1 flop in $(LAYOUT_TILE_DEF)"; exit 1; }
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && changed < 2 && $$1 == "-" && $$3 ~ /^SDFHx1_ASAP7_75t_/ && $$2 !~ /sync/ { \
+	    sub(/SDFHx1_/, changed++ ? "DFFHQNx1_" : "ICGx1_", $$3); sub(/^/, "    ") } \
+	  { print }' $(LAYOUT_ENGINE_DEF) > $(LAYOUT_SELFTEST)/stray_top.def
 	@sed '/^END COMPONENTS/,$$d' $(LAYOUT_TILE_DEF) > $(LAYOUT_SELFTEST)/cut_tile.def
 	$(call expect,slvt,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/slvt_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/slvt.log,1,own layout checks: FAIL, \
-	  FAIL/own:wmr_tile:slvt_cells FAIL/own:wmr_tile:slvt_area FAIL/own:wmr_engine:slvt_cells_all FAIL/own:wmr_engine:slvt_area_all)
+	  FAIL/tile_slvt_cells FAIL/tile_slvt_area FAIL/engine_slvt_cells FAIL/engine_slvt_area)
 	$(call expect,sparse,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/sparse_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/sparse.log,1,own layout checks: FAIL, \
-	  FAIL/own:wmr_tile:utilization FAIL/own:wmr_tile:cells)
+	  FAIL/tile_utilization FAIL/tile_cells)
 	$(call expect,channel,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_SELFTEST)/moved_tile.def \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/channel.log,1,own layout checks: FAIL, \
-	  FAIL/own:wmr_engine:channels)
+	  FAIL/engine_channels)
+	$(call expect,ungated,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/ungated_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
+	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/ungated.log,1,own layout checks: FAIL, \
+	  FAIL/tile_clock_gates pass/engine_top_clock_gates)
+	$(call expect,plain_flop,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/plain_flop_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
+	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/plain_flop.log,1,own layout checks: FAIL, \
+	  FAIL/tile_scan_share pass/engine_top_scan_share)
+	@victim="$$(cat $(LAYOUT_SELFTEST)/plain_flop.name)"; \
+	  grep '^FAIL  tile_scan_share ' $(LAYOUT_SELFTEST)/plain_flop.log | grep -qF "not a reset synchronizer: $$victim (DFFHQNx1_" \
+	  || { echo "self-test plain_flop: $$victim is not named"; exit 1; }; \
+	  echo "self-test plain_flop: names $$victim"
+	$(call expect,stray_top,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_SELFTEST)/stray_top.def \
+	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/stray_top.log,1,own layout checks: FAIL, \
+	  FAIL/engine_top_clock_gates FAIL/engine_top_scan_share)
 	$(call expect,listed,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/slvt_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/all_rows,$(LAYOUT_SELFTEST)/listed.log,0,own layout checks: OPEN, \
-	  OPEN/own:wmr_tile:slvt_cells OPEN/own:wmr_engine:slvt_area_all)
+	  OPEN/tile_slvt_cells OPEN/engine_slvt_area OPEN/engine_top_cells)
 	$(call expect,stale,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/stale_row,$(LAYOUT_SELFTEST)/stale.log,1,own layout checks: FAIL, \
-	  FAIL/pending/own:wmr_tile:channels)
+	  FAIL/pending/engine_channels)
+	$(call expect,old_row,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
+	  --pending $(LAYOUT_SELFTEST)/old_row,$(LAYOUT_SELFTEST)/old_row.log,2,own layout checks: ERROR,)
+	$(call expect,bad_row,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
+	  --pending $(LAYOUT_SELFTEST)/bad_row,$(LAYOUT_SELFTEST)/bad_row.log,2,own layout checks: ERROR,)
+	$(call expect,bare_row,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
+	  --pending $(LAYOUT_SELFTEST)/bare_row,$(LAYOUT_SELFTEST)/bare_row.log,2,own layout checks: ERROR,)
+	@grep -q "own:wmr_engine:cells looks like an own row" $(LAYOUT_SELFTEST)/old_row.log \
+	  && grep -q "unreadable own key Tile-cells" $(LAYOUT_SELFTEST)/bad_row.log \
+	  && grep -q "unreadable own key \*," $(LAYOUT_SELFTEST)/bare_row.log \
+	  || { echo "self-test old_row, bad_row or bare_row: stopped for another reason"; exit 1; }
 	$(call expect,cut,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/cut_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/no_rows,$(LAYOUT_SELFTEST)/cut.log,2,own layout checks: ERROR,)
 	$(call expect,missing,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_SELFTEST)/none.def \
@@ -133,26 +176,31 @@ flat-timing: $(FLAT_ITEMS)
 # FLAT TIMING SELF-TEST
 # A copy of the constraints with the functional period cut in half must fail setup. The
 # verdict must also list a failure that a row covers as open, fail a row that nothing needs,
-# and fail on missing or unfinished results.
+# and stop on missing or unfinished results and on a pending row in the old form or not in
+# lower-case words.
 flat-timing-selftest: $(FLAT_SELFTEST)/func_slow.items
-	@echo 'own:*:flat_*  every failure of the self-test is listed' > $(FLAT_SELFTEST)/all_rows
-	@echo 'own:wmr_engine:flat_setup/scan/slow  a row that no failure needs' > $(FLAT_SELFTEST)/stale_row
+	@echo 'flat_*  every failure of the self-test is listed' > $(FLAT_SELFTEST)/all_rows
+	@echo 'flat_setup_shift_ss  a row that no failure needs' > $(FLAT_SELFTEST)/stale_row
+	@echo 'own:wmr_engine:flat_setup/func/slow  a row in the old form' > $(FLAT_SELFTEST)/old_row
+	@echo 'flat-setup  a row that is not in lower-case words' > $(FLAT_SELFTEST)/bad_row
 	@: > $(FLAT_SELFTEST)/no_rows
 	@head -n 3 $(FLAT_SELFTEST)/func_slow.items > $(FLAT_SELFTEST)/unfinished.items
 	$(call expect,half_period,env FLAT_PENDING=$(FLAT_SELFTEST)/no_rows FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/half_period.log,1,flat timing: FAIL,FAIL/own:wmr_engine:flat_setup/func/slow)
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/half_period.log,1,flat timing: FAIL,FAIL/flat_setup_func_ss)
 	$(call expect,listed,env FLAT_PENDING=$(FLAT_SELFTEST)/all_rows FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/listed.log,0,flat timing: OPEN,OPEN/own:wmr_engine:flat_setup/func/slow)
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/listed.log,0,flat timing: OPEN,OPEN/flat_setup_func_ss)
 	$(call expect,stale,env FLAT_PENDING=$(FLAT_SELFTEST)/stale_row FLAT_RESULTS=$(FLAT_SELFTEST)/func_slow.items \
-	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/stale.log,1,flat timing: FAIL,FAIL/pending/own:wmr_engine:flat_setup/scan/slow)
-	@env FLAT_PENDING=$(FLAT_SELFTEST)/no_rows FLAT_RESULTS="$(FLAT_SELFTEST)/none.items" $(FLAT_VERDICT) \
-	  > $(FLAT_SELFTEST)/missing.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "self-test missing: exit 0 without results"; exit 1; fi; \
-	  echo "self-test missing: exit $$status, $$(head -1 $(FLAT_SELFTEST)/missing.log), as expected"
-	@env FLAT_PENDING=$(FLAT_SELFTEST)/no_rows FLAT_RESULTS="$(FLAT_SELFTEST)/unfinished.items" $(FLAT_VERDICT) \
-	  > $(FLAT_SELFTEST)/unfinished.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "self-test unfinished: exit 0 on unfinished results"; exit 1; fi; \
-	  echo "self-test unfinished: exit $$status, $$(head -1 $(FLAT_SELFTEST)/unfinished.log), as expected"
+	  $(FLAT_VERDICT),$(FLAT_SELFTEST)/stale.log,1,flat timing: FAIL,FAIL/pending/flat_setup_shift_ss)
+	@for case in 'missing:no_rows:none.items:no results in' 'unfinished:no_rows:unfinished.items:ends early' \
+	    'old_row:old_row:func_slow.items:looks like an own row' 'bad_row:bad_row:func_slow.items:unreadable own key flat-setup'; do \
+	  IFS=: read name pending results message <<< "$$case"; \
+	  env FLAT_PENDING=$(FLAT_SELFTEST)/$$pending FLAT_RESULTS=$(FLAT_SELFTEST)/$$results $(FLAT_VERDICT) \
+	    > $(FLAT_SELFTEST)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "self-test $$name: exit 0"; exit 1; fi; \
+	  grep -q "$$message" $(FLAT_SELFTEST)/$$name.log \
+	    || { echo "self-test $$name: no '$$message'"; head -5 $(FLAT_SELFTEST)/$$name.log; exit 1; }; \
+	  echo "self-test $$name: exit $$status, $$(head -1 $(FLAT_SELFTEST)/$$name.log), as expected"; \
+	done
 
 # ALL OWN CHECKS
 own-checks: check-layout check-layout-selftest flat-timing flat-timing-selftest

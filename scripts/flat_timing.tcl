@@ -14,6 +14,8 @@ if {$step eq "export"} {
 # VERDICT
 # The sessions' items are judged against the pending rows of flat timing, as the sign-off
 # command judges its own: a listed failure is open, and a row under which nothing fails fails.
+# A key without a colon is an own row, and it starts with the check that judges it. Flat
+# timing takes the flat_ rows.
 proc read_items {path} {
     if {![file exists $path]} {
         error "no results in $path"
@@ -28,16 +30,26 @@ proc read_items {path} {
 }
 
 if {$step eq "verdict"} {
+    set own_prefixes {tile_ engine_ flat_ scan_shift_ four_state_}
     set rows {}
     set file [open $::env(FLAT_PENDING)]
     foreach line [split [read $file] \n] {
         if {![regexp {^(\S+)\s*(.*)$} $line -> key reason] || [string match #* $key]} continue
-        set parts [split $key :]
-        if {[lindex $parts 0] ne "own" || ![string match flat_* [join [lrange $parts 2 end] :]]} continue
+        if {[string first : $key] >= 0} {
+            set name [lindex [split $key :] 0]
+            if {$name eq "own" || [regexp "^([join $own_prefixes |])" $name]} {
+                error "$::env(FLAT_PENDING): $key looks like an own row, and own keys have no colon"
+            }
+            continue
+        }
+        if {![regexp {^[a-z0-9*]+(_[a-z0-9*]+)*$} $key] || ![regexp "^([join $own_prefixes |])" $key]} {
+            error "$::env(FLAT_PENDING): unreadable own key $key, expected one of [join $own_prefixes {..., }]... in lower case"
+        }
+        if {![string match flat_* $key]} continue
         if {$reason eq ""} {
             error "$::env(FLAT_PENDING): $key gives no reason"
         }
-        lappend rows [list $key [lindex $parts 1] [join [lrange $parts 2 end] :] $reason]
+        lappend rows [list $key $reason]
     }
     close $file
 
@@ -59,28 +71,28 @@ if {$step eq "verdict"} {
                     lappend figures [lindex $fields 1]
                 }
                 item {
-                    if {[llength $fields] != 5 || [lindex $fields 3] ni {pass fail}} {
+                    if {[llength $fields] != 4 || [lindex $fields 2] ni {pass fail}} {
                         error "$path: unreadable line: $line"
                     }
-                    lassign $fields kind level item ok text
+                    lassign $fields kind item ok text
                     if {$ok eq "pass"} {
-                        lappend verdicts "pass  own:$level:$item  $text"
+                        lappend verdicts "pass  $item  $text"
                         incr passed
                         continue
                     }
                     set reason ""
                     foreach row $rows {
-                        lassign $row key row_level row_item row_reason
-                        if {[string match $row_level $level] && [string match $row_item $item]} {
+                        lassign $row key row_reason
+                        if {[string match $key $item]} {
                             dict set used $key 1
                             if {$reason eq ""} { set reason $row_reason }
                         }
                     }
                     if {$reason ne ""} {
-                        lappend verdicts "OPEN  own:$level:$item  $text \[open: $reason\]"
+                        lappend verdicts "OPEN  $item  $text \[open: $reason\]"
                         incr opened
                     } else {
-                        lappend verdicts "FAIL  own:$level:$item  $text"
+                        lappend verdicts "FAIL  $item  $text"
                         incr failed
                     }
                 }
@@ -123,6 +135,7 @@ if {$step ne "time"} {
 }
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
+set corner_tag [dict get {slow ss fast ff} $corner]
 set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
 set results [open $::env(FLAT_ITEMS).part w]
@@ -132,7 +145,7 @@ proc result {args} {
 }
 
 proc item {name ok text} {
-    result item wmr_engine $name/$::mode/$::corner [expr {$ok ? "pass" : "fail"}] $text
+    result item ${name}_${::mode}_${::corner_tag} [expr {$ok ? "pass" : "fail"}] $text
 }
 
 foreach library $::env(FLAT_LIBS) {
