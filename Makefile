@@ -10,6 +10,7 @@ include flow/engine.mk
 include flow/equivalence.mk
 include scripts/checks.mk
 include tests/tests.mk
+include tools/top_size.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
