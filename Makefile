@@ -116,14 +116,20 @@ check-floorplan: check-floorplan-tile check-floorplan-engine check-floorplan-sel
 
 # PICTURES
 # The committed pictures are copies of the flow's own renders of the placed levels, and of the
-# routed engine, which OpenROAD draws from its final DEF.
+# routed levels, which OpenROAD draws from their final DEFs.
+$(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/engine_picture.tcl
+	@echo "picture of the routed tile, log in $(TILE_DIR)/final_picture.log"
+	@env $(TILE_ENV) FLOW_PICTURE_DEF=$(TILE_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -no_splash -exit flow/engine_picture.tcl > $(TILE_DIR)/final_picture.log 2>&1
+
 $(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.odb flow/engine_picture.tcl
 	@echo "picture of the routed engine, log in $(ENGINE_DIR)/final_picture.log"
 	@env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/engine_picture.tcl > $(ENGINE_DIR)/final_picture.log 2>&1
 
-pictures: $(TILE_DIR)/placed.png $(ENGINE_DIR)/placed.png $(ENGINE_DIR)/final.png
+pictures: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png $(ENGINE_DIR)/placed.png $(ENGINE_DIR)/final.png
 	mkdir -p doc/pictures
 	cp $(TILE_DIR)/placed.png doc/pictures/tile_placed.png
+	cp $(TILE_DIR)/final.png doc/pictures/tile_routed.png
 	cp $(ENGINE_DIR)/placed.png doc/pictures/engine_placed.png
 	cp $(ENGINE_DIR)/final.png doc/pictures/engine_routed.png

@@ -335,6 +335,87 @@ The depths follow from these round trips:
   this because loads happen between workloads, and a deeper buffer would
   cost flops in all six tiles.
 
+Top size
+--------
+
+The top was first estimated at 30,000 cells. The routed engine of run
+engine-5 holds 48,588, so we derive the planned size from the units as
+synthesized and from the cells that the layout adds to them.
+
+The engine was synthesized again with every top unit kept as a module of
+its own and the flow's settings otherwise (make top-size, on the RTL and
+tile views of run engine-5). The tiles are hardened blocks there and are
+counted at their own level. Synthesis keeps every register of the RTL
+under its name, so the flops of each unit are the same in the flat
+netlist. The dispatcher row holds the lane routing, the credit check, the
+free counters and the spine output register, and its skid buffer is listed
+apart. The collector row holds the packing and the output register, and
+the loader row the header decode and the loader credits.
+
+===============================  ====================================  ======  ======
+Unit                             Instances                             Cells   Flops
+===============================  ====================================  ======  ======
+Query skid buffer                u_dispatcher.u_skid                   1,279   537
+Dispatcher                       u_dispatcher                          1,088   251
+Spine queues                     g_queue[0..5].u_queue                 18,696  4,500
+Hops                             29 wmr_hop along the spine            3,076   1,492
+Result FIFOs                     u_collector.g_fifo[0..5].u_fifo       16,490  4,500
+Collector                        u_collector                           1,173   194
+Load skid buffer                 u_loader.u_skid                       500     204
+Loader                           u_loader                              335     103
+Ring entry                       u_ring_entry                          305     100
+Ring nodes                       u_ring_node_top, 3 column nodes       2,176   642
+Top registers                    u_top_registers                       9       2
+Reset synchronizers              3 wmr_reset_sync                      17      6
+Other                            reset stages, ready gates, tie cells  123     19
+Sum of the units                                                       45,267  12,550
+===============================  ====================================  ======  ======
+
+The units add up to 4,519 cells (11.1%) more than the flat netlist of run
+engine-5, which has 40,748 standard cells and the same 12,550 flops. The
+cell areas differ by only 1.1% (6,663 against 6,587 um²). The flops that
+synthesis may use (DFFHQN) have only an inverted output, and a kept border
+must carry the true value.
+In the hierarchical run each of the 4,128 entry flops of the spine queues
+therefore has an inverter behind it for its hold path. The flat netlist
+carries the inverted value from the hop registers through the write muxes
+and needs that inverter at only 172 of them. Kept ports also get tie cells
+of their own (199 against 73). The plan takes the flat count, because the
+layout is built from it.
+
+The layout adds the cells below, counted by instance name and cell in the
+routed DEFs against the synthesized netlist. Run engine-5 is the layout
+before the hold repair was fixed at its causes (``runs/hold_repair.rst``),
+and run hold-6 the layout after. The scan swap rebuilds 12,544 flops as scan
+flops in place, with the scan mux inside the cell, so scan adds no cells.
+
+==============================  ================================  ========  ======
+Addition                        Made at                           engine-5  hold-6
+==============================  ================================  ========  ======
+Port buffers                    placement                         560       560
+Port hold delay cells           placement                         0         243
+Tie cells, one per tied pin     placement                         128       128
+Setup repair buffers            placement, global route           4,010     4,017
+Electrical repair buffers       placement, global route           399       452
+Gates rebuilt by repair         repair after the clock tree       345       916
+Synthesized cells removed       placement, repair                 -269      -602
+Clock tree buffers              clock tree                        490       712
+Hold buffers                    repair after the clock tree,      2,177     43
+                                global route
+Layout additions                                                  7,840     6,469
+==============================  ================================  ========  ======
+
+The planned top size is therefore::
+
+    40,748 synthesized + 6,469 added by the layout = 47,217 cells
+
+We plan the top at 47,200 cells, the sum rounded to the nearest hundred,
+with no margin added. Setup repair and the rebuilt gates give 4,933 of the
+additions, and they change from one layout to the next. The cell check
+holds the top within 20% of the plan, which is 37,760 to 56,640 cells, and
+the engine within 20% of six tiles at 50,000 and the top, 347,200. It judges
+the routed engine, or the placed one until the engine is routed.
+
 Clocks, resets and modes
 ========================
 

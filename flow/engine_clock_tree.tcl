@@ -177,6 +177,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_tree_constraints
 set balance_buffer BUFx4_ASAP7_75t_L
+set trim_buffer BUFx2_ASAP7_75t_SL
 
 # Registers below a tap, found through the tree's buffers and inverters and the clock gates.
 proc clock_sinks_below {net_name} {
@@ -216,8 +217,11 @@ proc tap_arrivals {taps} {
     return $means
 }
 
-proc add_balance_buffer {group serial} {
-    insert_buffer -load_pins [get_pins clk_tap_$group/A] -buffer_cell $::balance_buffer \
+proc add_balance_buffer {group serial {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::balance_buffer
+    }
+    insert_buffer -load_pins [get_pins clk_tap_$group/A] -buffer_cell $cell \
         -buffer_name clk_balance_${group}_$serial -net_name clk_balance_${group}_$serial
 }
 
@@ -248,16 +252,154 @@ dict for {group mean} $means {
     }
     puts "tap balance: $count more buffers ahead of the $group tap"
 }
+
+# A balance buffer adds about 30 ps, so rounding alone can leave two taps 30 ps apart, which
+# port paths and hops between columns pay for. Each tap that ends more than a third of a
+# buffer before the latest gets a trim buffer of about half that delay, in two rounds.
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set means [tap_arrivals $taps]
+    report_taps "round $round" $means
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set trimmed 0
+    dict for {group mean} $means {
+        if {$latest - $mean > $step / 3.0} {
+            add_balance_buffer $group trim$round $trim_buffer
+            incr trimmed
+        }
+    }
+    puts "tap balance: $trimmed taps trimmed with $trim_buffer in round $round"
+}
+
 estimate_parasitics -placement
 set means [tap_arrivals $taps]
 report_taps after $means
 set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
 puts [format "tap balance: spread %.1f ps" $spread]
-# Rounding leaves each tap within half a buffer of the latest, and the buffers' own wires add
-# a little, so half a buffer more is allowed.
-if {$spread > 1.5 * $step} {
+# The trims leave each tap within a third of a buffer of the latest, or one trim after it.
+if {$spread > 0.75 * $step} {
     error "engine_clock_tree: the taps are still $spread ps apart"
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by place before the tree existed, so neighbours in a chain often
+# hang on different taps, and a direct QN to SI hop between taps misses hold by the OCV on the
+# tree below their split. Each chain is stitched again with the flops of one leaf net in a
+# row, the leaves in the order in which the chain first met them, and its reset flop last.
+
+proc scan_driver {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port $bterm]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            error "engine_clock_tree: [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list flop $inst]
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            error "engine_clock_tree: scan path through $master [$inst getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set next_flop [dict create]
+set chain_heads [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [scan_driver [$inst findITerm SI]] kind driver
+    if {$kind eq "port"} {
+        dict set chain_heads [$driver getName] $inst
+    } else {
+        dict set next_flop [$driver getName] $inst
+    }
+}
+
+set relinked 0
+foreach index {24 25 26} {
+    set order {}
+    set flop [dict get $chain_heads "scan_in\[$index\]"]
+    while {1} {
+        lappend order $flop
+        if {![dict exists $next_flop [$flop getName]]} break
+        set flop [dict get $next_flop [$flop getName]]
+    }
+
+    set leaves [dict create]
+    foreach flop $order {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set regrouped [concat {*}[dict values $leaves]]
+    set position [last_reset_flop $regrouped]
+    set regrouped [concat [lreplace $regrouped $position $position] [list [lindex $regrouped $position]]]
+
+    # The port side stays: the head's scan input net behind the port's buffers, and the
+    # buffers ahead of scan_out, whose first one now takes the new last flop.
+    set net [[[lindex $order 0] findITerm SI] getNet]
+    set out_net [[[lindex $order end] findITerm QN] getNet]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set out_load ""
+    set hop [$scan_out getNet]
+    while {$hop ne $out_net} {
+        set driver ""
+        foreach iterm [$hop getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            error "engine_clock_tree: scan_out\[$index\] is not found behind [[lindex $order end] getName]"
+        }
+        set out_load [$driver findITerm A]
+        set hop [$out_load getNet]
+    }
+
+    set previous ""
+    foreach flop $regrouped old $order {
+        if {$flop ne $old} {
+            incr relinked
+        }
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {$out_load eq ""} {
+        $scan_out disconnect
+        $scan_out connect $net
+    } else {
+        $out_load disconnect
+        $out_load connect $net
+    }
+    puts "scan order: chain $index has [llength $regrouped] flops on [dict size $leaves] leaf nets, ends on [[lindex $regrouped end] getName]"
+}
+puts "scan order: $relinked chain places changed"
+
+# Buffers that only fed a scan input are left without a load.
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    if {[llength [$output getITerms]] == 1} {
+        puts "scan order: [$inst getName] drives nothing now and goes"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
 detailed_placement
 check_placement -verbose
 

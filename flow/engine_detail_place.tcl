@@ -58,6 +58,47 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers kept: $kept"
 
+# PORT HOLD DELAY
+# An input's minimum delay counts from the mean clock arrival, and the timer gives a port path
+# no reconvergence credit, so 5% OCV on about 290 ps of insertion at FF, the hold uncertainty
+# and the flop's hold time ask about 45 ps of every input that ends at a register, 5 ps more
+# on the routed wires. The port buffer of each such input becomes a delay buffer (about 25 ps at
+# FF), and a delay cell of about 37 ps stands behind it, where hold repair put five buffers or
+# more (engine-5).
+set delay_cell HB4xp67_ASAP7_75t_R
+set port_delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+set delayed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    if {![regexp {^(q_|ld_|ring_in_|scan_in\[2[4-6]\])} $name]} continue
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set loads {}
+        set registers 1
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock] || ![string match SDFH* [$master getName]] || [[$load getMTerm] getName] ni {D SI}} {
+                set registers 0
+            }
+            lappend loads [sta::db_to_sta_pin $load]
+        }
+        if {!$registers || ![llength $loads] || [llength $loads] > 2} continue
+        regsub -all {[\[\]]} $name _ base
+        set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+            -buffer_name ${base}_hold_delay -net_name ${base}_delayed]]
+        $delay setDoNotTouch 1
+        $buffer setDoNotTouch 0
+        $buffer swapMaster $port_delay_master
+        $buffer setDoNotTouch 1
+        incr delayed
+    }
+}
+puts "port hold delays: $delayed"
+
 # LEGALISE
 join_fences
 detailed_placement

@@ -15,7 +15,10 @@ report_corners global_route_first
 global_route -start_incremental
 repair_design_with_test_ports -slew_margin 15
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+
+# Hold moved by up to 5 ps from these routes to the routed wires (engine-6 trial, scan and credit
+# hops), so the margin here is 8 ps.
+repair_timing -hold -hold_margin 8 -hold_missed_only
 join_fences
 detailed_placement
 global_route -end_incremental

@@ -8,9 +8,12 @@ repair_design_with_test_ports
 
 # SETUP AND HOLD
 # The tiles are seen through their routed views, so hold at their pins is final here but for
-# the top's own wires.
+# the top's own wires. The flow's last hold slack and sign-off's agreed to 0.1 ps on the routed
+# top (engine-5), so hold is repaired to 5 ps and ends that meet that get no further padding.
+# With a 10 ps margin and the router's own padding of narrow ends, nearly every scan hop and
+# port input took a buffer.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5 -hold_missed_only
 
 join_fences
 detailed_placement
