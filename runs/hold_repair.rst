@@ -98,17 +98,17 @@ Runs
 Hold buffers are counted after the clock tree (CTS) and on the global routes (GR). Slack is the
 flow's, on the routed top, setup at SS and hold at FF.
 
-=======  ========================================  ======  ======  ======  =======  ======
-Run      Change                                    CTS     GR      Total   Setup    Hold
-=======  ========================================  ======  ======  ======  =======  ======
-engine-5 (before)                                  1,184   993     2,177   +41.1    +9.0
-hold-1   delay cell on 243 inputs                  452     784     1,236   not routed
-hold-2   scan order by leaf, margin 5              209     567     776     not routed
-hold-3   no padding of ends that meet the margin   136     32      168     +30.5    0.0
-hold-4   margin 8 on global routes                 136     63      199     +31.8    +2.5
-hold-5   delay buffer at the port                  70      stopped                  
-hold-6   tap trims                                 10      33      43      +37.2    +4.0
-=======  ========================================  ======  ======  ======  =======  ======
+==========  ========================================  ======  ======  ======  ==========  ======
+Run         Change                                    CTS     GR      Total   Setup       Hold
+==========  ========================================  ======  ======  ======  ==========  ======
+engine-5    before                                    1,184   993     2,177   +41.1       +9.0
+hold-1      delay cell on 243 inputs                  452     784     1,236   not routed
+hold-2      scan order by leaf, margin 5              209     567     776     not routed
+hold-3      no padding of ends that meet the margin   136     32      168     +30.5       0.0
+hold-4      margin 8 on global routes                 136     63      199     +31.8       +2.5
+hold-5      delay buffer at the port                  70      --      --      stopped
+hold-6      tap trims                                 10      33      43      +37.2       +4.0
+==========  ========================================  ======  ======  ======  ==========  ======
 
 Run hold-5 was stopped after global route: its taps ended 38.5 ps apart (see above). The delay
 cells themselves (243) and the changed port buffers are not counted as hold buffers. Runs hold-1
