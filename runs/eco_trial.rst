@@ -4,7 +4,7 @@ Room for the mirroring change in the base
 Before the base engine is signed off, we checked that the shard mirroring change fits into it
 within its budget: at most 250 cells added or moved in the top, new cells inside the
 dispatcher's fence, and a credit loop that keeps positive slack. This trial (eco-trial-1) was
-made at synthesis and on the routed base of run hold-6, which has the scripts of run engine-6.
+made at synthesis and on the routed base of run engine-6, which came out the same as run hold-6.
 It is not the ECO itself: the ECO's scripted stage on the routed engine is still being written,
 so no patch was placed or routed here.
 
@@ -13,7 +13,7 @@ What was measured
 
 - The change's cells: the patched dispatcher and top registers were synthesized alone, with the
   flow's synthesis settings, from the base and from the patched RTL (make eco-cells).
-- The credit loop's slack in the routed base, from ``scripts/worst_paths.tcl`` on run hold-6,
+- The credit loop's slack in the routed base, from ``scripts/worst_paths.tcl`` on run engine-6,
   one corner a session.
 - The free room in the dispatcher's fence, from the routed database of run hold-6: the fence's
   area less the area of every standard cell placed in it.
@@ -31,7 +31,7 @@ Top register flops                     2              5               +3
 Credit loop arrival at ``free`` (SS,   861.7 ps       862.3 ps        +0.5 ps
 synthesis, block alone)
 Credit loop slack, routed (SS)         +115.7 ps      not placed
-Credit check to the skid entries,      +66.5 ps       not placed
+Credit check to the skid entries,      +75.1 ps       not placed
 routed (SS)
 =====================================  =============  ==============  =========
 

@@ -5,10 +5,13 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(FLOW_STAGE_DIR)/final.odb
+read_spef $::env(FLOW_STAGE_DIR)/final.spef
+
+# The reset bounds take the mean clock arrival as a number when the constraints are read, so
+# they are read once the wires are in.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_STAGE_DIR)/final.spef
 
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set report $::env(WORST_REPORT)
