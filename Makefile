@@ -11,6 +11,8 @@ include flow/equivalence.mk
 include scripts/checks.mk
 include tests/tests.mk
 include tools/top_size.mk
+include eco/eco.mk
+include eco/tests.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4

@@ -216,10 +216,11 @@ Top registers (target 0)
 Address  Name      Access  Content
 =======  ========  ======  ===========================================
 0x00     ID        R       0x574D5201
-0x10     MIRROR    R/W     Reserved for shard mirroring. Reads zero and
-                           ignores writes in the base revision. In the
-                           mirroring revision, bits 0, 1 and 2 enable
-                           the tile pairs 0 and 1, 2 and 3, and 4 and 5.
+0x10     MIRROR    R/W     In the mirroring revision, bits 0, 1 and 2
+                           enable the tile pairs 0 and 1, 2 and 3, and
+                           4 and 5 (section Shard mirroring revision).
+                           In the base revision it reads zero and
+                           ignores writes.
 other              R       Zero, writes ignored, status OK
 =======  ========  ======  ===========================================
 
@@ -402,3 +403,175 @@ Resets.
      - A register access in flight in the core domain is dropped, and
        the ring node answers CORE_RESET. A request taken 10 or more
        ring_clk cycles after rst_n rises is answered OK again.
+
+Shard mirroring revision
+========================
+
+In the mirroring revision two tiles that hold the same shard can share the
+queries addressed to either of them. Three bits of the top register MIRROR
+enable the pairs of tiles 0 and 1, 2 and 3, and 4 and 5, which face each
+other across the spine. For an enabled pair the dispatcher's credit check
+sends each query to the tile of the pair whose spine queue has more free
+entries. Everything else is as in the base revision: the streams and
+their formats, the tiles, the loader, every other register and the port
+timing.
+
+MIRROR register
+---------------
+
+MIRROR is at address 0x10 of target 0.
+
+=====  ======  =====  ===============================================
+Bits   Access  Reset  Content
+=====  ======  =====  ===============================================
+0      R/W     0      Pair enable for tiles 0 and 1
+1      R/W     0      Pair enable for tiles 2 and 3
+2      R/W     0      Pair enable for tiles 4 and 5
+31:3   R       0      Zero, writes ignored
+=====  ======  =====  ===============================================
+
+A read returns the bits as last written. A write takes all three bits at
+once and is answered OK with zero data, like every other ring write.
+
+The core side of the top ring node makes an access in one clk cycle, w.
+A write to MIRROR is taken at the end of w, and the credit check uses the
+new bits from cycle w+1 on. Cycle w falls after the request enters at
+ring_in and before its response leaves on ring_out, so every beat taken at
+q_* after the response has been received is routed with the new bits. For a
+beat taken while the write is in flight, whether the old or the new bits
+route it is free.
+
+rst_n clears the three bits on the edge at which it clears the rest of the
+top state (design specification, section Resets), and they stay clear
+until they are written again. A ring reset alone leaves MIRROR as it is.
+
+Pair choice
+-----------
+
+The credit check looks at one head beat a cycle (design specification,
+section Dispatcher and spine queues). In cycle k it uses free[t], the free
+count of tile t's spine queue as it stands at the start of k, so a credit
+that reaches the dispatcher in k counts from k+1. For each enabled pair
+the check compares the free counts of its two tiles once, and every valid
+lane of the beat with tile field f goes to tile d as follows:
+
+- If f is 6 or 7, d is 0, whatever bit 0 of MIRROR holds.
+- If f is 0 to 5 and bit f >> 1 of MIRROR is clear, d is f.
+- If f is 0 to 5 and bit f >> 1 is set, let g be the partner tile
+  (f xor 1). d is g when free[g] is greater than free[f], and f
+  otherwise, so on a tie each lane stays with its addressed tile.
+
+The lanes of the beat do not change the comparison. When one tile of an
+enabled pair has more free entries, all lanes for the pair therefore go to
+it, in lane order. Lanes for tiles 6 and 7 are never redirected, and an
+invalid lane charges nothing.
+
+The beat is accepted in cycle k if, for all six tiles, the number n[t] of
+lanes that go to tile t is at most free[t], which is the base revision's
+rule applied to the chosen tiles. The lanes then enter the queues of their
+tiles d, each queue taking its lanes in lane order, and every free[t]
+falls by n[t]. A beat that is not accepted charges nothing. It is checked
+again in k+1 with the free counts and MIRROR bits of k+1, so its lanes can
+go to other tiles then.
+
+Because the whole beat follows one comparison, a beat can be held that the
+base routing would have taken, when it has lanes for both tiles of a pair
+and the fuller queue lacks room for all of them. It is accepted once
+enough credits have returned. We accept this because comparing the
+counters alone keeps the choice out of the lane decode, so it adds one gate
+to the credit loop.
+
+The table gives examples with only tiles 0 and 1 enabled. A dash is an
+invalid lane.
+
+=======  =======  =============  ============  ========
+free[0]  free[1]  Lane tiles     Lanes go to   Accepted
+=======  =======  =============  ============  ========
+5        3        1, 1, 1, 1     0, 0, 0, 0    yes
+2        2        0, 1, 0, 1     0, 1, 0, 1    yes
+0        4        0, 0, -, -     1, 1          yes
+3        0        6, 1, 1, 1     0, 0, 0, 0    no
+2        1        0, 0, 1, -     0, 0, 0       no
+1        1        1, 0, 1, 0     1, 0, 1, 0    no
+=======  =======  =============  ============  ========
+
+In the fifth row the three lanes go to tile 0, which has two free entries,
+although lanes 0 and 1 in tile 0 and lane 2 in tile 1 would have fitted.
+In the last row tiles 0 and 1 are each charged two lanes against one free
+entry, as in the base revision.
+
+Results and registers
+---------------------
+
+The tile field of a query is never changed. A tile answers the queries it
+is sent whatever their tile field says, so the result of a redirected
+query carries the addressed tile, as in the query, and its status and
+value come from the tile that answered it. Which tile answered is seen
+only in that tile's ANSWERED and STEPS, which count every query it
+answered. A query for tile 6 or 7 is answered by tile 0 with status TILE,
+as in the base revision.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Several lanes of one beat for one enabled pair
+     - All go to the tile of the pair with more free entries, or each to
+       its addressed tile on a tie, as given in Pair choice. Each queue
+       takes its lanes in lane order, and their results can leave in any
+       order.
+   * - A MIRROR write and queries in flight
+     - Queries accepted before cycle w+1 stay in the queues that they
+       entered and are answered by those tiles. A beat held at the head
+       is checked again every cycle and is routed by the bits of the
+       cycle in which it is accepted. No query is lost or answered twice.
+   * - A MIRROR write and a load
+     - The loader does not read MIRROR. A load goes on unchanged, to the
+       tiles named by its header's mask.
+   * - A pair enabled while one of its tiles loads
+     - The pair choice sees only free counts, so queries are still sent
+       to the loading tile while its queue has more free entries than its
+       partner's, or as many for queries addressed to it. They wait in
+       its input buffer and queue until the load ends, as in the base
+       revision. As that queue fills, the following queries go to the
+       partner.
+   * - Tiles of an enabled pair with different contents
+     - Software must load both tiles of an enabled pair with the same
+       shard. To reload a pair, it either names both tiles in the mask of
+       every packet, or clears the pair's bit first and sets it again
+       after both tiles are loaded. The engine does not check this. If a
+       load goes to one tile of an enabled pair only, or the two images
+       differ, each query is answered from the image of the tile that it
+       was sent to, or with UNLOADED by a tile that is not loaded, so the
+       answers of one pair can come from both shards.
+   * - A load that names both tiles of an enabled pair
+     - Each tile takes the header when its own contexts are idle, so the
+       two can change images at different cycles. A query answered during
+       the load follows the rules for a load and queries at one tile in
+       the tile that it was sent to.
+   * - A core reset with MIRROR set
+     - The reset clears MIRROR, and queries in flight are dropped as in
+       the base revision. After the reset the engine routes as the base
+       revision until MIRROR is written again. A write answered
+       CORE_RESET has no effect, and a write completed before the reset
+       is cleared by it.
+   * - A MIRROR write dropped by a ring reset
+     - The core side may have completed it, so software reads MIRROR back
+       to learn its value.
+
+Equality with the base revision
+-------------------------------
+
+While all three bits are clear, every lane goes to its addressed tile, or
+to tile 0 for tiles 6 and 7, and the accept rule is that of the base
+revision. An engine whose MIRROR has stayed zero since its last core reset
+therefore behaves cycle for cycle like the base revision at every engine
+port and every tile port, and every bank grants in the same cycles to the
+same contexts. A read of MIRROR gives zero and a write of zero is answered
+OK in both revisions, so ring traffic that leaves MIRROR clear gives the
+same responses. ID is the same in both revisions.

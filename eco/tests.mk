@@ -1,0 +1,123 @@
+include tools/simulation.mk
+
+# MIRRORING TESTS
+# The directed runs of the mirroring revision go on the patched copy. Each run with a wrong
+# reference rule must fail there. The base bench's runs that leave MIRROR clear must give the
+# same trace of every engine and tile port on both revisions, and its registers run, which sets
+# the pairing bits, must not.
+ECO_TEST_DIR = build/eco_tests
+ECO_TEST_MODELS = rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x32.sv
+ECO_TEST_BENCH = tb/wmr_shard_pkg.sv eco/tb/wmr_mirror_tb.sv
+ECO_TRACE_BENCH = tb/wmr_shard_pkg.sv tb/wmr_tb.sv eco/tb/wmr_port_trace.sv
+
+# The copy's file list is read only once the copy exists.
+ECO_TEST_RTL = $(addprefix $(ECO_SRC)/,$(call design_files,$(ECO_SRC)/designs/wmr_engine.json) $(ECO_TEST_MODELS)) \
+  $(KIT_CELL_MODELS)
+ECO_BASE_RTL = $(ENGINE_RTL) $(ECO_TEST_MODELS) $(KIT_CELL_MODELS)
+
+# Runs and seeds
+ECO_TEST_RUNS = rule_table:1 tie:2 redirect:3 lanes:4 disabled:5 far_tiles:6 mirror_register:7 mirror_reset:8 \
+  skewed:9
+ECO_BROKEN_RUNS = rule_table:tie_to_partner rule_table:lanes_counted tie:tie_to_partner redirect:pairs_never_on \
+  lanes:lanes_counted disabled:pairs_always_on far_tiles:far_tiles_paired far_tiles:far_tiles_uncharged
+ECO_IDENTITY_RUNS = workload:1 edges:2 errors:3 stalls:4 loads:5 core_reset:6 ring_reset:7 both_resets:8 \
+  reset_ready:10
+ECO_IDENTITY_BREAK = registers:11
+
+# The base revision never redirects and ignores MIRROR writes, so only these runs can pass on it.
+ECO_BASE_PASSES = rule_table tie disabled
+ECO_BASE_BROKEN_RUNS = rule_table:tie_to_partner rule_table:lanes_counted tie:tie_to_partner \
+  disabled:pairs_always_on
+
+# $(call eco_bench_run,RTL,TEST,SEED,PLUSARGS,LOG)
+# Sets the shell variable verdict to PASS when the run ends with BENCH PASS and status 0.
+define eco_bench_run
+$(call gate_simulation,$(1) $(ECO_TEST_BENCH),wmr_mirror_tb,,test=$(2) seed=$(3) $(4),$(5)); \
+	  if [ $$? -eq 0 ] && tail -1 $(5) | grep -q "^BENCH PASS"; then verdict=PASS; else verdict=FAIL; fi; \
+	  grep -E '(PASS|FAIL)$$|^FIGURE' $(5) | grep -v "^BENCH" | sed 's/^/  /'
+endef
+
+# $(call eco_trace_run,RTL,TEST,SEED,LOG,TRACE)
+# Moves the port trace out of the log, and leaves the simulator's status in the shell variable
+# status.
+define eco_trace_run
+$(call gate_simulation,$(1) $(ECO_TRACE_BENCH),wmr_tb,,test=$(2) seed=$(3),$(4)); \
+	  status=$$?; \
+	  grep "^TRACE" $(4) > $(5); \
+	  sed -i '/^TRACE/d' $(4)
+endef
+
+.PHONY: eco-tests eco-tests-base
+
+eco-tests: $(ECO_SRC)/patched.stamp
+	@mkdir -p $(ECO_TEST_DIR)/eco $(ECO_TEST_DIR)/identity
+	@passed=0; failed=0; \
+	for run in $(ECO_TEST_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(ECO_TEST_DIR)/eco/$$test.log; \
+	  echo "$$test, log in $$log"; \
+	  $(call eco_bench_run,$(ECO_TEST_RTL),$$test,$$seed,,$$log); \
+	  echo "$$test: $$verdict"; \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for run in $(ECO_BROKEN_RUNS); do \
+	  test=$${run%:*}; rule=$${run#*:}; log=$(ECO_TEST_DIR)/eco/$$test.$$rule.log; \
+	  $(call eco_bench_run,$(ECO_TEST_RTL),$$test,1,broken=$$rule,$$log) > /dev/null; \
+	  if [ $$verdict = FAIL ] && tail -1 $$log | grep -q "^BENCH FAIL"; then \
+	    echo "$$test with the wrong rule $$rule: fails as it must, PASS"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$test with the wrong rule $$rule: $$verdict, FAIL (log in $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	for run in $(ECO_IDENTITY_RUNS) $(ECO_IDENTITY_BREAK); do \
+	  test=$${run%:*}; seed=$${run#*:}; folder=$(ECO_TEST_DIR)/identity; \
+	  $(call eco_trace_run,$(ECO_BASE_RTL),$$test,$$seed,$$folder/$$test.base.log,$$folder/$$test.base.trace); \
+	  base_status=$$status; \
+	  $(call eco_trace_run,$(ECO_TEST_RTL),$$test,$$seed,$$folder/$$test.eco.log,$$folder/$$test.eco.trace); \
+	  eco_status=$$status; \
+	  lines=$$(wc -l < $$folder/$$test.base.trace); \
+	  if [ $$base_status -ne 0 ] || [ $$lines -eq 0 ]; then \
+	    verdict=FAIL; echo "identity $$test: the base run failed or left no trace (log in $$folder/$$test.base.log), FAIL"; \
+	  elif [ "$$run" = "$(ECO_IDENTITY_BREAK)" ]; then \
+	    verdict=FAIL; \
+	    if grep -q "^summary:" $$folder/$$test.eco.log && ! cmp -s $$folder/$$test.base.trace $$folder/$$test.eco.trace; then \
+	      verdict=PASS; \
+	    fi; \
+	    echo "identity $$test, which sets MIRROR: the traces must differ, $$verdict"; \
+	  elif [ $$eco_status -eq 0 ] && cmp -s $$folder/$$test.base.trace $$folder/$$test.eco.trace; then \
+	    verdict=PASS; echo "identity $$test: $$lines trace lines equal, PASS"; \
+	    rm -f $$folder/$$test.base.trace $$folder/$$test.eco.trace; \
+	  else \
+	    verdict=FAIL; echo "identity $$test: the revision's trace differs or its run failed, FAIL"; \
+	    diff $$folder/$$test.base.trace $$folder/$$test.eco.trace | head -4 | cut -c1-160; \
+	  fi; \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "eco-tests: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# BASE REVISION
+# The same runs on the base RTL, whose outcome each must match: a run in ECO_BASE_PASSES must
+# pass and every other must fail, and the wrong rules must fail the runs that pass.
+eco-tests-base:
+	@mkdir -p $(ECO_TEST_DIR)/base
+	@passed=0; failed=0; \
+	for run in $(ECO_TEST_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(ECO_TEST_DIR)/base/$$test.log; \
+	  echo "$$test, log in $$log"; \
+	  $(call eco_bench_run,$(ECO_BASE_RTL),$$test,$$seed,,$$log); \
+	  expected=FAIL; \
+	  for name in $(ECO_BASE_PASSES); do if [ $$name = $$test ]; then expected=PASS; fi; done; \
+	  if [ $$verdict = $$expected ]; then outcome=PASS; passed=$$((passed + 1)); else outcome=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$test on the base revision: $$verdict, expected $$expected, $$outcome"; \
+	done; \
+	for run in $(ECO_BASE_BROKEN_RUNS); do \
+	  test=$${run%:*}; rule=$${run#*:}; log=$(ECO_TEST_DIR)/base/$$test.$$rule.log; \
+	  $(call eco_bench_run,$(ECO_BASE_RTL),$$test,1,broken=$$rule,$$log) > /dev/null; \
+	  if [ $$verdict = FAIL ] && tail -1 $$log | grep -q "^BENCH FAIL"; then \
+	    echo "$$test with the wrong rule $$rule: fails as it must, PASS"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$test with the wrong rule $$rule: $$verdict, FAIL (log in $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "eco-tests-base: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
