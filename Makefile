@@ -11,6 +11,7 @@ include flow/equivalence.mk
 include scripts/checks.mk
 include tests/tests.mk
 include tools/top_size.mk
+include tools/mutant_proofs.mk
 include eco/eco.mk
 include eco/tests.mk
 

@@ -120,8 +120,9 @@ zero. The fields reach the tile outputs only through three paths.
 Each path therefore needs context 26 to have been admitted since the reset. Admission writes all
 seven fields in the same cycle that it leaves IDLE, so the value held through reset is never read.
 This holds from any start state, because the argument rests only on registers that keep their
-reset (the state and request bits, grant_context and the step valid bits). The check gave no verdict in its proof time limit, and we ran no proof ourselves.
-The mutant remains a survivor that the bars allow for.
+reset (the state and request bits, grant_context and the step valid bits). The check gave no
+verdict in its proof time limit. We later proved the mutated context equal to the original
+(section Proofs of survivors 105, 107 and 110).
 
 Not done
 --------
@@ -168,16 +169,161 @@ never drives a tile so. A tile's ``rg_valid`` is the ``access_valid`` register o
 node, which ``column_rst_n`` clears, and the tile's reset pin and ``column_rst_n`` are registers
 with the same input, which the tile registers once more. Whenever the tile's registered reset
 is low, ``access_valid`` was already low. A copy with the mutant in all six tiles passed all
-eleven runs. We ran no proof, and a bench of the tile alone could catch it by raising
-``rg_valid`` in the last cycle of a tile reset.
+eleven runs. The proof and the question of a test at the tile's pins follow in section Proofs
+of survivors 105, 107 and 110.
 
 Survivor 107 removes the reset term from a bank pipeline's clock-gate enable, as survivor 105
 does for a context. Its argument is the same: the gated registers are written by the first
-valid step or loader write before anything reads them. We ran neither a proof nor a mutated
-copy for it.
+valid step or loader write before anything reads them. It is proved in the section below.
 
 For survivor 105, a copy with the reset term removed in all 240 contexts passed all eleven runs
 of the new bench, which agrees with the argument above and does not prove it.
 
 The whole mutant check has not been run on the bench with these tests; the CI run of the
 engine's mutant check does so.
+
+Proofs of survivors 105, 107 and 110 (mutant-proofs-1)
+-------------------------------------------------------
+
+None of the three can change an output of the tile or the engine, so no bench run can catch
+them. We proved each mutated unit equal to its original instead (``make mutant-proofs``). The
+mutants reports of the last whole runs, the engine's and the tile's, name them as follows.
+
+.. code-block:: text
+
+   wmr_engine 105,control,survived,,"rtl/wmr_context.sv:96: u_tile0.u_hub.g_bank[0].u_arbiter.rst_n stuck at 1 in '!rst_n', in the logic of u_tile0.u_hub.g_context[26].u_context.gate_enable"
+   wmr_tile   107,control,survived,,"rtl/wmr_bank_pipe.sv:81: tile_rst_n stuck at 1 in '!rst_n', in the logic of g_bank[1].u_bank.gate_enable"
+   wmr_tile   110,control,survived,,"rtl/wmr_tile_registers.sv:36: tile_rst_n stuck at 1 in 'request_valid <= 1'b0;', in the logic of u_registers.request_valid"
+
+A script (tests/mutant_proofs/make_mutants.py) writes each mutated unit from the RTL with the
+one edit that the check names, the reset term stuck at 1 written as ``!1'b1``. It stops if an
+edit no longer matches exactly once. It also writes a faulty copy of each mutant, with the tag
+field, the return bit or rg_ack inverted, and the target fails unless every proof fails on its
+faulty copy.
+
+Method
+~~~~~~
+
+Compared alone, every one of the three units differs from its original. A wrapper in
+tests/mutant_proofs gives each unit the drive that it has in the tile or the engine, and
+compares only what the tile reads.
+
+======  ==================  ===============================================  ==========================================
+Mutant  Unit                Drive in the proof                               Outputs compared
+======  ==================  ===============================================  ==========================================
+105     wmr_context         A bank grants only a raised request bit, and a   request, idle and done in every cycle,
+                            step returns only after its grant and before     the seven fields while the context is
+                            the next reset. Admission and release are free.  not idle
+107     wmr_bank_pipe       Free. Both copies read the same data from        return_valid in every cycle, the return
+        (BANK = 1)          their macros.                                    fields while it is high, and the macro
+                                                                             pins while enabled
+110     wmr_tile_registers  As in the engine: the tile's rst_n pin and its   rg_ack and rg_rdata in every cycle
+                            column's column_rst_n are registers of one
+                            input, column_rst_n clears the ring node's
+                            access_valid, and the tile registers its pin.
+======  ==================  ===============================================  ==========================================
+
+In every proof the reset is held for 16 cycles from power-up and is free after that, so later
+resets of any length are covered. Registers that no reset sets may power up in any state, and
+the proofs show that for every power-up of one version some power-up of the other behaves
+alike. The two copies of the bank pipeline are simply taken to power up alike in the zero
+counts, the macro pins and the macro read data.
+
+- **105 and 110.** The equivalence checker compares the original unit's RTL with a netlist of
+  the mutated unit from synthesis, from the end of the reset on. A second run proves that
+  netlist equal to the mutated RTL register by register, so together they compare the two RTL
+  versions. Each pass comes with a certificate that the checker's proof checker accepted.
+- **107.** The equivalence checker gave no answer in six tries of up to 764 s, with the real
+  memory models, with two-row ones and with the pipeline stages compared as well. SymbiYosys with
+  Yices proves it instead by k-induction at depth 44 (22 clock cycles), with both copies in one
+  design. Every pipeline stage is compared while its valid bit is set, and the zero counts, the
+  macro pins and the read data in every cycle, so that the induction closes. The macros are
+  stand-ins that give both copies the same read data. Two real macros with the same content
+  behave so as long as their pins agree whenever they are enabled, and the proof checks that
+  they do. A behavioural
+  model stands for the kit's clock-gate cell, and the RTL's own assertions are not read.
+
+The outputs left out are not read in the tile, by the following reading of the RTL.
+
+- **105.** The result port reads the fields of the DONE context that it picks. The forward
+  crossbar reads the fields of context i when grant_context[k] is i, which for context 26
+  happens only in the cycle after it won bank k, when it is in STEP. The proof covers every
+  context, but this reading holds for context 26, the one drawn. Context 0 is also selected
+  when a bank grants nothing (grant_context[k] is then 0), with step_valid low, and we did not
+  follow that path further.
+- **107.** The hub's return crossbar ANDs every return field with return_valid.
+
+Outcome
+~~~~~~~
+
+======  ===========================  ===================================  ===============================
+Mutant  Proof                        Result                               Faulty copy
+======  ===========================  ===================================  ===============================
+105     after reset, 58 outputs      equal, 19.8 s                        differs at tag[0]
+105     netlist against mutant RTL   equal register by register, 2.1 s
+107     k-induction, depth 44        pass, 147 s                          fails at step 39 from reset
+110     after reset, 33 outputs      equal, 3.8 s                         differs at rg_ack
+110     netlist against mutant RTL   equal register by register, 3.2 s
+======  ===========================  ===================================  ===============================
+
+The whole target took 4 min 35 s on two cores. SymbiYosys ended its runs with these lines:
+
+.. code-block:: text
+
+   proof: summary: successful proof by k-induction.
+   proof: DONE (PASS, rc=0)
+   faulty: summary:   failed assertion wmr_bank_pipe_equal.u_check._witness_.check_assert_proof_check_sv_22_6 at proof_check.sv:22.5-22.22 step 39
+   faulty: DONE (FAIL, rc=2)
+
+The equivalence checker's own lines for this run, and for the tries on 107, are kept with the
+proof scripts in tools/mutant_proofs/mutant_proofs_1.txt.
+
+We also ran the proofs with parts of the drive removed, to see what it carries.
+
+======  ============================================  ==============================================
+Mutant  Change                                        Result
+======  ============================================  ==============================================
+105     bare unit                                     differs at level[1], a field kept through the
+                                                      reset
+105     no grant rule                                 differs at position[0]
+105     no return rule                                differs at level[0]
+105     no rule on admission or release               equal, so these rules were dropped
+107     return fields compared while return_valid     fails at step 31, the first cycle after the
+        is low                                        reset
+110     bare unit, reset on its own rst_n             differs at rg_ack
+======  ============================================  ==============================================
+
+Survivor 110 and the tile's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bench of the tile alone could raise ``rg_valid`` in the first cycle after the tile's rst_n
+pin rises, the last cycle in which the tile's registered reset is low. The original drops that
+request, because its input register is still reset at that edge (design specification, section
+Cycle rules: the tile runs again from the second edge after the pin rises). The mutant answers
+it. The interface specification (section Tile ports) does not forbid a request in that cycle,
+and it promises rg_ack exactly two cycles after rg_valid at the pin. A test that expects no
+answer therefore checks what the interface does not state, and one that expects an answer fails
+on the original RTL. We wrote neither. The bench also drives the engine, which never raises a
+tile's rg_valid in that cycle, as the 110 proof shows, and it cannot reach a tile's pins.
+
+Open points
+~~~~~~~~~~~
+
+- The sign-off mutant check was not run again. Its own proofs gave no verdict on these three,
+  so it will still count them as survivors. The bars are met with them (mutants-2 and
+  mutants-3).
+- That the tile reads no field of an idle context and no return field without return_valid is
+  argued from the RTL above, not proved at the tile level.
+- The drive rules of 105 come from reading the arbiter and the bank pipeline. The context's own
+  event checks on grants and step returns, which every bench run asserts, cover the same cases,
+  but no proof shows that the hub keeps them.
+- The drive of 110 is a model of eight lines of the RTL (the engine's reset stages and tile
+  connections, the ring node's reset of access_valid and the tile's reset register). The script
+  stops if those lines change, but the model is not proved against the engine.
+- The 107 proof runs on Yosys's reading of the RTL, with stand-ins for the macros and the
+  clock-gate cell, and without the RTL's assertions. It covers BANK = 1, the bank that the check
+  named.
+- The interface specification does not say what happens to a tile register request in the
+  first cycle after the tile's rst_n pin rises. The design specification implies that it is
+  dropped. This is left for the interface.
+- The run table does not list mutant-proofs-1 yet.
