@@ -7,7 +7,11 @@ and the plan alone. The review worked concrete cases through ordinary
 operation, limits, errors and mode changes, and the budgets. Every finding
 below came with a failing case, and the plan was changed as its fix says.
 A second review of the specification added cases 9 to 12, which are
-settled in the design specification.
+settled in the design specification. The shard mirroring revision was
+reviewed twice in the same way, from the requirements and the interface
+specification, first on an earlier text and then on the current one.
+Cases 13 to 23 come from both reviews and are settled in the interface and
+design specifications.
 
 The last column names the testbench run, harness or flow run that checks
 each case. Every testbench run named here and the grant-trace harness pass
@@ -17,7 +21,10 @@ the levels passes in every mode at SS and FF, and the engine's clock and
 slack checks pass in its whole sign-off run (runs engine-3 and signoff-1).
 The engine's IR-drop run with each tile's full power on its pins failed in
 its first whole run and is repeated on the finished layout (see the run
-table).
+table). The mirroring cases are checked on the patched copy by make
+eco-tests, eco-model-check, eco-grant-trace and eco-bench, which pass
+there but are not yet in the run table. Where no run checks a case, or
+checks only part of it, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +163,139 @@ The review also recomputed these budgets, which held:
   and 4.9 with twelve cycles of overhead a query, against 4.44 needed
 - tile utilization of 57 to 63% at 160 um before the clock tree and
   repair, so the outline is set after the first placement
+
+Shard mirroring revision
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by
+   * - 13
+     - An earlier text placed the lanes of a beat one by one, each on the
+       tile with more room left after the lanes before it, so up to four
+       dependent choices sat in the one-cycle credit loop. A trial
+       synthesis gave 224 cells and about 790 ps in the loop.
+     - high
+     - The check compares the pair's two free counts once a beat. The
+       text of the second review already did so, and the design
+       specification gives the reason with the synthesis figures.
+     - eco-tests runs rule_table and lanes, eco-grant-trace seed 1
+       MIRROR 7 and seed 2 MIRROR 5, make eco-cells (run eco-trial-1)
+   * - 14
+     - With pair 0 enabled, free counts of 2 and 1 and lanes 1, 6, 7 and
+       an invalid lane, all three lanes go to tile 0 and the beat is
+       held, where the base revision accepts it. During a reload of both
+       tiles, with the counts frozen at 2 and 1, lanes 0, 0, 1 and 3 hold
+       the stream for every tile for the whole load.
+     - medium
+     - None in the design, because the per-beat comparison keeps the
+       loop's timing (case 13). The specification states the two cases in
+       which a beat is held where the base accepts it, and that the hold
+       lasts until credits return.
+     - eco-tests run lanes (lanes on both tiles of a pair). No test holds
+       a beat with lanes for tile 1 beside lanes for tiles 6 and 7, or
+       holds one through a reload.
+   * - 15
+     - Tiles 0 and 1 hold shard A with bit 0 set, and a query for tile 0
+       waits in tile 1's queue. Software clears the bit, gets OK and
+       loads shard B into tile 1 alone, and the query is answered from B
+       or with UNLOADED. A reload that names both tiles gives old,
+       UNLOADED and new answers in no order across the pair.
+     - medium
+     - After clearing the bit, software waits for the result of every
+       query for the pair sent before the write's response, and only then
+       sends a header. The specification states that answers during a
+       reload of both tiles are unordered across the pair.
+     - No test.
+   * - 16
+     - With tile 0 loaded and bit 0 set, tile 1 takes an image of four
+       packets. Between two packets, free counts of 4 and 6 send a query
+       for tile 0 to tile 1, which answers UNLOADED, where the
+       specification said that such queries only wait.
+     - medium
+     - The row gives the outcome by the load rules of one tile and marks
+       the case as a software error.
+     - eco-tests runs tie, redirect and lanes hold tiles inside a
+       one-packet load with their pair enabled, and no held tile may
+       answer before its release. No test sends a query between two
+       packets of an image.
+   * - 17
+     - The tile that answers depends on free[t], but the interface
+       specification gave neither its reset value nor the cycle in which
+       a returned credit counts, so a testbench could not predict where a
+       query for an enabled pair goes.
+     - medium
+     - free[t] is defined as the dispatcher's credit count, with its reset
+       value, update and credit return taken by reference from the design
+       specification. The design specification states the MIRROR settings
+       of the grant-trace runs.
+     - eco-tests runs tie, redirect, lanes, disabled and far_tiles,
+       eco-model-check example D, eco-grant-trace seeds 1 and 2 MIRROR 0,
+       seed 1 MIRROR 7 and seed 2 MIRROR 5
+   * - 18
+     - A write of 1 to MIRROR is caught in the crossing by a ring reset at
+       its minimum length. Nothing said whether the write could still
+       land after a later read-back, or land with cleared data.
+     - medium
+     - The specification states that the write is made with its own data
+       or not at all, and that this is settled while the ring reset lasts,
+       so a read after ring_in_ready rises again is final. The node's held
+       data are not reset, and the core side ends the access within that
+       time (design specification, section Resets).
+     - No test resets the ring inside a MIRROR write. eco-tests run
+       mirror_reset checks a completed write across a ring reset.
+   * - 19
+     - Tile 0's queue is full while it loads and tile 1's free count is 8.
+       A beat for tile 0 taken before a write of 1 to MIRROR is accepted
+       at w+1 on tile 1, but the text read as if it kept the old bits.
+     - low
+     - One rule: a beat follows the bits of the cycle in which it is
+       accepted, so a beat taken before the response can be routed by
+       either value.
+     - eco-model-check example D (the model's rule), eco-tests run
+       skewed (six writes under traffic, every query answered once). No
+       test holds a beat across a MIRROR write.
+   * - 20
+     - The specification claimed that the comparison adds one gate to the
+       credit loop, with no path or figure, although it compares two loop
+       registers.
+     - low
+     - The claim left the interface specification. The design
+       specification gives the synthesis figures.
+     - make eco-cells (run eco-trial-1). The loop with the change placed
+       and routed is not yet measured.
+   * - 21
+     - Equality with the base was claimed at every engine port, but the
+       new flops lengthen the top's scan chains, so scan_out differs in
+       shift, and ring response times depend on the phase of clk.
+     - low
+     - The claim is limited to func mode, and at the ring ports to the
+       same phase of ring_clk against clk.
+     - eco-tests identity runs (nine base bench runs, traces of every
+       engine and tile port). Shift is not compared, because scan_out is
+       zero in the RTL.
+   * - 22
+     - A read after a core reset gives zero, not the last write. The
+       answering tile was said to show only in ANSWERED and STEPS. The
+       result order per tile and the base rows on tiles 6 and 7 did not
+       say how they read with a pair enabled. A held beat was said to be
+       charged.
+     - low
+     - Reworded, with the changed base rows restated for bit 0 set.
+     - eco-tests runs mirror_reset and far_tiles. No test checks the
+       result order of one answering tile.
+   * - 23
+     - ID is the same in both revisions and MIRROR reads zero until it is
+       written, so software can tell the revisions apart only by a write
+       that enables a pair.
+     - low
+     - The probe and when it is safe are specified. ID stays the same, so
+       that the revisions stay equal while MIRROR is clear.
+     - bench run registers on the base, eco-bench run registers and
+       eco-tests run mirror_register on the revision

@@ -411,8 +411,8 @@ In the mirroring revision two tiles that hold the same shard can share the
 queries addressed to either of them. Three bits of the top register MIRROR
 enable the pairs of tiles 0 and 1, 2 and 3, and 4 and 5, which face each
 other across the spine. For an enabled pair the dispatcher's credit check
-sends each query to the tile of the pair whose spine queue has more free
-entries. Everything else is as in the base revision: the streams and
+sends each query to the tile of the pair with the larger free count (see
+Pair choice). Everything else is as in the base revision: the streams and
 their formats, the tiles, the loader, every other register and the port
 timing.
 
@@ -430,30 +430,47 @@ Bits   Access  Reset  Content
 31:3   R       0      Zero, writes ignored
 =====  ======  =====  ===============================================
 
-A read returns the bits as last written. A write takes all three bits at
-once and is answered OK with zero data, like every other ring write.
+A read returns the bits of the last write since the last core reset, or
+zero if there was none. A write takes all three bits at once and is
+answered OK with zero data, like every other ring write.
 
 The core side of the top ring node makes an access in one clk cycle, w.
 A write to MIRROR is taken at the end of w, and the credit check uses the
-new bits from cycle w+1 on. Cycle w falls after the request enters at
-ring_in and before its response leaves on ring_out, so every beat taken at
-q_* after the response has been received is routed with the new bits. For a
-beat taken while the write is in flight, whether the old or the new bits
-route it is free.
+new bits from cycle w+1 on. A beat is routed by the bits of the cycle in
+which the credit check accepts it, whenever it was taken at q_*. Cycle w
+falls after the request enters at ring_in and before its response leaves
+on ring_out. Every beat taken at q_* after the response has been received
+is therefore routed with the new bits, and a beat taken before then can be
+routed by either value.
 
 rst_n clears the three bits on the edge at which it clears the rest of the
 top state (design specification, section Resets), and they stay clear
 until they are written again. A ring reset alone leaves MIRROR as it is.
 
+ID is the same in both revisions, and in the base revision MIRROR reads
+zero after any write. Software tells the revisions apart by writing 1 to
+MIRROR, reading it back and then writing the value that it wants. The read
+gives 1 only in the mirroring revision. Because the write enables tiles 0
+and 1 for the length of the probe, it is made while those tiles hold the
+same shard or while no query for them is sent.
+
 Pair choice
 -----------
 
 The credit check looks at one head beat a cycle (design specification,
-section Dispatcher and spine queues). In cycle k it uses free[t], the free
-count of tile t's spine queue as it stands at the start of k, so a credit
-that reaches the dispatcher in k counts from k+1. For each enabled pair
-the check compares the free counts of its two tiles once, and every valid
-lane of the beat with tile field f goes to tile d as follows:
+section Dispatcher and spine queues). Its free count free[t] is the number
+of credits that the dispatcher holds for tile t's spine queue. The count
+starts at the queue depth after a core reset, falls by the lanes charged
+to tile t when a beat is accepted, and rises by one for each credit that
+the queue returns. The depth, and the cycle in which a returned credit
+reaches the dispatcher, are given in the design specification, section
+Latencies and credits. While credits are on their way back, free[t] is
+lower than the number of empty entries in the queue.
+
+In cycle k the check uses free[t] as it stands at the start of k, so a
+credit that reaches the dispatcher in k counts from k+1. For each enabled
+pair the check compares the free counts of its two tiles once, and every
+valid lane of the beat with tile field f goes to tile d as follows:
 
 - If f is 6 or 7, d is 0, whatever bit 0 of MIRROR holds.
 - If f is 0 to 5 and bit f >> 1 of MIRROR is clear, d is f.
@@ -462,9 +479,9 @@ lane of the beat with tile field f goes to tile d as follows:
   otherwise, so on a tie each lane stays with its addressed tile.
 
 The lanes of the beat do not change the comparison. When one tile of an
-enabled pair has more free entries, all lanes for the pair therefore go to
-it, in lane order. Lanes for tiles 6 and 7 are never redirected, and an
-invalid lane charges nothing.
+enabled pair has the larger free count, all lanes for the pair therefore
+go to it, in lane order. Lanes for tiles 6 and 7 are never redirected, and
+an invalid lane charges nothing.
 
 The beat is accepted in cycle k if, for all six tiles, the number n[t] of
 lanes that go to tile t is at most free[t], which is the base revision's
@@ -475,11 +492,25 @@ again in k+1 with the free counts and MIRROR bits of k+1, so its lanes can
 go to other tiles then.
 
 Because the whole beat follows one comparison, a beat can be held that the
-base routing would have taken, when it has lanes for both tiles of a pair
-and the fuller queue lacks room for all of them. It is accepted once
-enough credits have returned. We accept this because comparing the
-counters alone keeps the choice out of the lane decode, so it adds one gate
-to the credit loop.
+base revision would accept. When the free counts of an enabled pair
+differ, the larger count must cover every lane for the pair, and also the
+lanes for tiles 6 and 7 when it is tile 0's. On a tie the base rule
+applies. A beat is held where the base revision accepts it in two cases
+only:
+
+- It has lanes for both tiles of an enabled pair, and the larger free
+  count has no room for all of them (fifth row of the table).
+- Bit 0 is set, free[0] is greater than free[1], and the beat has lanes
+  for tile 1 beside lanes for tiles 6 and 7. With free counts of 2 and 1
+  and lanes 1, 6, 7 and an invalid lane, all three lanes go to tile 0 and
+  the beat is held, where the base revision accepts it with two lanes in
+  tile 0 and one in tile 1.
+
+A held beat holds the query stream for every tile, as a full queue does in
+the base revision, until enough credits have returned. Credits come back
+only as the tiles admit queries, which needs results to be taken at r_*
+and loads to end. While both tiles of a pair take a load, neither queue
+drains, so such a beat can hold the stream for the whole load.
 
 The table gives examples with only tiles 0 and 1 enabled. A dash is an
 invalid lane.
@@ -497,8 +528,8 @@ free[0]  free[1]  Lane tiles     Lanes go to   Accepted
 
 In the fifth row the three lanes go to tile 0, which has two free entries,
 although lanes 0 and 1 in tile 0 and lane 2 in tile 1 would have fitted.
-In the last row tiles 0 and 1 are each charged two lanes against one free
-entry, as in the base revision.
+In the last row tiles 0 and 1 each count two lanes against one free
+entry, so the beat is held as in the base revision.
 
 Results and registers
 ---------------------
@@ -506,13 +537,22 @@ Results and registers
 The tile field of a query is never changed. A tile answers the queries it
 is sent whatever their tile field says, so the result of a redirected
 query carries the addressed tile, as in the query, and its status and
-value come from the tile that answered it. Which tile answered is seen
-only in that tile's ANSWERED and STEPS, which count every query it
-answered. A query for tile 6 or 7 is answered by tile 0 with status TILE,
+value come from the tile that answered it. The answering tile is seen at
+its tile ports and in its ANSWERED and STEPS, which count every query it
+answered. In the result it shows only where the images of the two tiles
+differ. A query for tile 6 or 7 is answered by tile 0 with status TILE, as
+in the base revision.
+
+The base revision's rule on result order holds for the results that one
+tile answers. Results with one tile field can come from both tiles of a
+pair, interleaved in any order, so they are matched by tile field and tag
 as in the base revision.
 
 Where requests meet
 -------------------
+
+The rows below add to the base revision's table, and they replace its rows
+on lanes and queries for tiles 6 and 7 while bit 0 of MIRROR is set.
 
 .. list-table::
    :header-rows: 1
@@ -521,39 +561,62 @@ Where requests meet
    * - Case
      - Outcome
    * - Several lanes of one beat for one enabled pair
-     - All go to the tile of the pair with more free entries, or each to
-       its addressed tile on a tie, as given in Pair choice. Each queue
+     - All go to the tile of the pair with the larger free count, or each
+       to its addressed tile on a tie, as given in Pair choice. Each queue
        takes its lanes in lane order, and their results can leave in any
        order.
+   * - Lanes for tiles 6 or 7 beside lanes for tile 0 or 1, with bit 0
+       set
+     - Lanes for tiles 6 and 7 are charged to tile 0. Lanes for tiles 0
+       and 1 follow the pair choice, so they can enter tile 1's queue
+       while the others enter tile 0's. Each queue takes its lanes in lane
+       order.
+   * - Queries for tiles 6 and 7 while tile 0 loads, with bit 0 set
+     - They wait behind tile 0's load. Queries for tile 0 can go to tile 1
+       as the pair choice gives.
    * - A MIRROR write and queries in flight
      - Queries accepted before cycle w+1 stay in the queues that they
        entered and are answered by those tiles. A beat held at the head
-       is checked again every cycle and is routed by the bits of the
-       cycle in which it is accepted. No query is lost or answered twice.
+       is routed by the bits of the cycle in which it is accepted. No
+       query is lost or answered twice.
    * - A MIRROR write and a load
      - The loader does not read MIRROR. A load goes on unchanged, to the
        tiles named by its header's mask.
-   * - A pair enabled while one of its tiles loads
+   * - A pair enabled while only one of its tiles takes an image
      - The pair choice sees only free counts, so queries are still sent
-       to the loading tile while its queue has more free entries than its
-       partner's, or as many for queries addressed to it. They wait in
-       its input buffer and queue until the load ends, as in the base
-       revision. As that queue fills, the following queries go to the
-       partner.
+       to the loading tile while its free count is the larger, or equal
+       for queries addressed to it. As its queue fills, the following
+       queries go to the partner. Each query sent to the loading tile
+       follows the rules for a load and queries at one tile. It is
+       answered from the old image if it is admitted before the first
+       header is taken, gets UNLOADED if it is admitted between two
+       packets of the image, and is answered from the new image if it is
+       admitted after the final packet. This is a case of the next row,
+       so software must not let it happen.
    * - Tiles of an enabled pair with different contents
      - Software must load both tiles of an enabled pair with the same
-       shard. To reload a pair, it either names both tiles in the mask of
-       every packet, or clears the pair's bit first and sets it again
-       after both tiles are loaded. The engine does not check this. If a
-       load goes to one tile of an enabled pair only, or the two images
-       differ, each query is answered from the image of the tile that it
-       was sent to, or with UNLOADED by a tile that is not loaded, so the
-       answers of one pair can come from both shards.
-   * - A load that names both tiles of an enabled pair
-     - Each tile takes the header when its own contexts are idle, so the
-       two can change images at different cycles. A query answered during
-       the load follows the rules for a load and queries at one tile in
-       the tile that it was sent to.
+       shard, and the engine does not check this. If an image goes to one
+       tile of an enabled pair only, or the two images differ, each query
+       is answered from the image of the tile that it was sent to, or with
+       UNLOADED by a tile that is not loaded, so the answers of one pair
+       can come from both shards. A pair is reloaded in one of two ways:
+
+       - Every packet names both tiles in its mask. Answers during the
+         load follow the next row.
+       - The pair's bit is cleared first. Queries that were redirected
+         before the write are still waiting in the partner's queue, so
+         after the write's response software waits until it has the
+         result of every query for the pair sent before that response.
+         Only then does it send the first header to either tile, and it
+         sets the bit again after both tiles are loaded.
+   * - An image that names both tiles of an enabled pair
+     - Each tile takes a header when its own contexts are idle, so the two
+       change images at different cycles. A query follows the rules for a
+       load and queries at one tile in the tile that it was sent to.
+       Answers for the pair can therefore come from the old image, as
+       UNLOADED or from the new image, in any order across the two tiles.
+       Software that needs one clean change stops queries to the pair for
+       the length of the load, or reloads by clearing the bit.
    * - A core reset with MIRROR set
      - The reset clears MIRROR, and queries in flight are dropped as in
        the base revision. After the reset the engine routes as the base
@@ -561,17 +624,22 @@ Where requests meet
        CORE_RESET has no effect, and a write completed before the reset
        is cleared by it.
    * - A MIRROR write dropped by a ring reset
-     - The core side may have completed it, so software reads MIRROR back
-       to learn its value.
+     - The write is either made with its own data or not made at all.
+       Which of the two happens is settled while ring_rst_n is low for its
+       minimum length, so software learns it by reading MIRROR back once
+       ring_in_ready has risen again.
 
 Equality with the base revision
 -------------------------------
 
 While all three bits are clear, every lane goes to its addressed tile, or
 to tile 0 for tiles 6 and 7, and the accept rule is that of the base
-revision. An engine whose MIRROR has stayed zero since its last core reset
-therefore behaves cycle for cycle like the base revision at every engine
-port and every tile port, and every bank grants in the same cycles to the
-same contexts. A read of MIRROR gives zero and a write of zero is answered
-OK in both revisions, so ring traffic that leaves MIRROR clear gives the
-same responses. ID is the same in both revisions.
+revision. In func mode (scan_en and test_mode low), an engine whose MIRROR
+has stayed zero since its last core reset therefore behaves cycle for
+cycle like the base revision at every engine port and every tile port,
+and every bank grants in the same cycles to the same contexts. At the ring
+ports this holds when ring_clk has the same phase against clk in both
+revisions. A read of MIRROR gives zero and a write of zero is answered OK
+in both revisions, so ring traffic that leaves MIRROR clear gives the same
+responses. The top's scan chains also hold the flops that the revision
+adds, so in shift and capture scan_out differs.

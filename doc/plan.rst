@@ -745,10 +745,35 @@ Note that the base revision's top ring node has no write path, so the
 change must also add at least three held data bits on ring_clk, and the
 write bit and three data bits on clk, beyond the three MIRROR flops.
 
+The credit check compares the two free counters of an enabled pair once a
+beat, and every lane for the pair follows that one comparison (interface
+specification, section Shard mirroring revision). An earlier form placed
+the lanes one by one, each on the tile with more room left after the
+lanes before it. That chains up to four dependent choices inside the
+one-cycle credit loop. In a trial synthesis, which is not kept in the run
+table, it came to 224 cells and about 790 ps of logic in the loop, against
+the 250 cells that the whole change may add or move and the 40 to 80 ps
+that the loop can take (see Dispatcher and spine queues). The comparison
+of two counters does not depend on the head beat, so it is formed beside
+the lane decode. In synthesis it adds 79 cells to the dispatcher, and the
+worst slack of the loop falls by about 2 ps (make eco-cells, run
+eco-trial-1).
+
+The cost is that a beat can be held that the base revision would accept,
+when it has lanes for both tiles of an enabled pair, or lanes for tile 1
+beside lanes for tiles 6 and 7. We accept this because such a beat waits
+only until credits return, as a beat for a full queue does in the base
+revision. While both tiles of the pair take a load, that wait lasts for
+the whole load.
+
 A ring write is the only asynchronous input to the grant traces, so the
 workload sets the mirroring bits while the engine is idle, and the
 grant-trace harness applies every core-side register write to the model
-in the cycle in which the RTL made it.
+in the cycle in which the RTL made it. For the revision the harness also
+models the credit check with the pair choice, and it compares the
+dispatcher's lane routes and accept with that model in every cycle. It
+runs seeds 1 and 2 with MIRROR clear, seed 1 with MIRROR 7 and seed 2 with
+MIRROR 5.
 
 Verification
 ============

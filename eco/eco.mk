@@ -7,7 +7,7 @@ endif
 # so that make still rebuilds the base database. Every target here works on a patched copy.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tests.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tests.patch eco/tb.patch
 ECO_COPIED = rtl model tb tests designs signoff constraints flow doc
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f)
 
@@ -111,9 +111,9 @@ eco-grant-trace: $(ECO_HARNESS) eco-model-check
 include tools/eco_equivalence.mk
 
 # ENGINE BENCH
-# The base revision's bench, unchanged, on the patched copy. The lock is left out, because the
-# copy holds no lock to compare with and the ECO changes no locked file. The registers run
-# expects MIRROR to read zero after a write, as in the base revision, so it fails here.
+# The engine bench on the patched copy, where eco/tb.patch makes the registers run expect MIRROR
+# to read back what was written. The lock is left out, because the copy holds no lock to compare
+# with and the ECO changes no locked file.
 ECO_BENCH_OUT = $(abspath $(ECO_DIR)/signoff/bench_engine)
 
 eco-bench: $(ECO_SRC)/patched.stamp
