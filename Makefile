@@ -8,6 +8,7 @@ ENGINE_RTL := $(call design_files,designs/wmr_engine.json)
 include flow/tile.mk
 include flow/engine.mk
 include flow/equivalence.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tests/tests.mk
 include tools/top_size.mk

@@ -2,37 +2,244 @@
 musoma-wmr integration notes
 =============================
 
-The engine is a hard block of 532.224 x 397.440 um on ASAP7 (placed
-engine, first run), and the chip carries four copies. It contains six
-hardened wmr_tile copies around a spine of top logic, with the query,
-result, ring and scan ports on the west edge and the load port on the
-east edge. The ports and formats are given in the interface
-specification, and the design in the design specification. These notes
-cover what the chip must provide around the engine.
+The engine is a hard block of 532.224 x 397.440 um on ASAP7, and the chip
+carries four copies. It contains six hardened wmr_tile copies around a
+horizontal spine of top logic, with the query, result, ring, scan, test,
+clock and reset pins on the west edge and the load pins on the east edge.
+The ports and formats are given in the interface specification, and the
+design in the design specification. These notes cover what the chip must
+provide around the engine.
+
+The figures below come from the routed layouts of runs tile-6 and engine-6
+unless another run is named. The engine's timing views were made by
+``make engine-views`` from copies of those two runs' databases.
+
+Hand-off set
+============
+
+``make handoff`` copies the flow's results for the base revision into
+``build/handoff/base`` and the tile's into ``build/handoff/tile``. The
+tile is frozen, so its folder serves both revisions. Each folder has a
+README that lists its files with their sizes and checksums, the runs and
+databases that they come from and the commit of the checkout.
+
+==========  ==============================================================
+Folder      Files
+==========  ==============================================================
+base        Engine GDS with the tile merged into its six copies, abstract,
+            Liberty at SS, TT and FF, netlist, SPEF, pin table, and SDC
+            for the func, shift and capture modes
+tile        Tile GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF,
+            pin table, and SDC for the three modes
+mirroring   Not built yet (see Not yet delivered)
+==========  ==============================================================
+
+The kit has one set of extraction rules, so there is one RC corner and
+one SPEF serves the SS, TT and FF timing models alike. The SRAM macros
+have typical timing only, which every corner reads with a 10% derate, and
+every figure of a path through them is an estimate. The kit has no GDS of
+the SRAM macros, so their cells in both GDS files are empty.
+
+Each timing model comes from the finished layout in a session with its
+corner alone, from constraints without the port driving cell, so the
+chip's own drivers are timed directly. The models leave out the bounds
+from the reset pins through the ready gates, because the timer writes no
+model arc for a path bound that names an end point. Those bounds hold only
+as the constraints give them.
+
+Each level's constraints are one file that takes its mode from the
+environment variable SIGNOFF_MODE. The hand-off SDC of a mode is that
+file with the mode set in its place and nothing else changed. The port
+budgets in it count from the mean clock arrival at the port registers,
+which the SDC measures in the timing session with procedures from the
+sign-off installation. It must therefore be read into a session of the
+routed layout with its parasitics, after the Tcl variable clock_tree_built
+is set to 1, so that the clocks are propagated. In a session with several
+corners, SDC_CORNER names the corner that the reset bounds count from.
+
+Outline and pins
+================
+
+The engine's signal pins are on M4 alone, each 0.024 um wide and
+0.084 um deep at the die edge, and at least one track (0.048 um) apart.
+
+=====  =====  =====  =======================  ==============================
+Edge   Pins   Layer  Centre y (um)            Ports
+=====  =====  =====  =======================  ==============================
+West   675    M4     173.820 to 223.596       Queries, results, ring, scan,
+                                              test, clocks and resets
+East   67     M4     195.900 to 204.636       Loader
+=====  =====  =====  =======================  ==============================
+
+The pin placer orders the pins by the logic behind them, so the buses are
+interleaved. Most of the west edge carries q_tdata and r_tdata bits in
+turn, and the scan pins stand at both ends of it. The engine's pin table
+in the hand-off set and its abstract give every position. The clock,
+reset and test pins are these:
+
+==========  =====  =============
+Pin         Layer  Centre y (um)
+==========  =====  =============
+clk         M4     198.732
+scan_en     M4     198.876
+test_mode   M4     204.972
+rst_n       M4     211.836
+ring_rst_n  M4     216.348
+ring_clk    M4     218.940
+==========  =====  =============
+
+The engine's supply pins are described under Power.
+
+Tile abstract and pin order
+---------------------------
+
+The tile abstract describes wmr_tile as a 172.80 um square. It blocks M1
+to M5 over the whole tile and M6 outside the three reserved bands. Its
+VDD and VSS pins are 22 horizontal M6 straps a net between the bands,
+each cut into pieces around the tile's M5 straps of its net, because the
+engine's grid analysis loads a block's current at the middle of each pin
+shape. The metal is unchanged by the cuts.
+
+The 287 signal pins lie on M5 along the south edge (y = 0), each 0.024 um
+wide and 0.192 um deep, with centres 0.528 um apart from x = 13.020 um to
+x = 164.028 um. Every bus runs with bit 0 furthest west, and ports of one
+group are in alphabetical order. The tile's pin table in the hand-off set
+lists every pin, and its groups are these:
+
+====================================================  =====  =====================
+Pins, from west to east                               Count  Centre x (um)
+====================================================  =====  =====================
+scan_en, test_mode, scan_in[0], scan_out[0]           4      13.020 to 14.604
+tq_credit, tq_data[0] to tq_data[63], tq_valid        66     15.132 to 49.452
+scan_in[1], scan_out[1]                               2      49.980 to 50.508
+tr_credit, tr_data[0] to tr_data[63], tr_valid        66     51.036 to 85.356
+rst_n                                                 1      85.884
+clk                                                   1      86.412
+scan_in[2], scan_out[2]                               2      86.940 to 87.468
+rg_ack, rg_addr, rg_rdata, rg_valid, rg_wdata,        75     87.996 to 127.068
+rg_write
+scan_in[3], scan_out[3]                               2      127.596 to 128.124
+tl_credit, tl_data[0] to tl_data[63], tl_header,      68     128.652 to 164.028
+tl_last, tl_valid
+====================================================  =====  =====================
+
+In the engine the tiles of the north row (0, 2 and 4) are placed unrotated
+and those of the south row (1, 3 and 5) mirrored about the x axis, so
+every tile's pins face the spine in the same west-to-east order. The
+columns start at x = 0, 179.712 and 359.424 um. The south row spans
+y = 0 to 172.80 um and the north row y = 224.64 to 397.44 um, which
+leaves a spine of 51.84 um.
+
+Power
+=====
+
+The engine's supply pins that the chip connects to are vertical M9
+straps, 1.6 um wide, over the whole height of the engine. Each net has 25
+of them, 21.6 um apart, with centres from x = 6.6 to 525.0 um for VDD and
+from x = 4.0 to 522.4 um for VSS. The chip's grid must connect to every
+strap. The abstract also shows supply pin shapes at the west and east
+edges, where the engine's M8 straps (19 a net, 21.6 um apart) and the
+spine's M1, M2 and M6 supply wires end.
+
+The static IR-drop limit of 3% (18.9 mV at 0.63 V) is shared between the
+levels. The engine's own grid takes 1.5% from its M9 pins down to the
+tiles' M6 pins, and each tile takes 1.5% below them. The engine's share
+is measured from an ideal supply at its M9 pins, so the drop in the chip's
+grid above those pins is outside this budget and must be allowed for by
+the chip. In run signoff-2 the engine (engine-4) dropped 0.49% on VDD and
+0.41% on VSS, and the tile (tile-5) 1.06%, with 94.0 mW a tile in the
+bench's workload window. No run records the engine's whole workload power
+yet. The macros' share is given in the design specification, section
+Power plan.
+
+Reserved M6 bands
+=================
+
+The engine leaves M6 empty in six horizontal bands for the chip's buses
+between engines. Each band runs across the whole width (x = 0 to
+532.224 um), channels included, and is one ninth of a tile high.
+
+==========================  =================
+Tile row                    Band y range (um)
+==========================  =================
+South (tiles 1, 3 and 5)    19.20 to 38.40
+South (tiles 1, 3 and 5)    76.80 to 96.00
+South (tiles 1, 3 and 5)    134.40 to 153.60
+North (tiles 0, 2 and 4)    243.84 to 263.04
+North (tiles 0, 2 and 4)    301.44 to 320.64
+North (tiles 0, 2 and 4)    359.04 to 378.24
+==========================  =================
+
+We read the final DEFs of runs tile-6 and engine-6 for M6 wires inside
+these bands and found none at either level. The chip may route its own
+wires over the engine on M6 only inside the bands. Outside them the
+engine uses M6 for its own routing and straps.
+
+Note that the engine's abstract blocks M6 over the whole engine, bands
+included, so a chip router that reads it cannot use the bands yet (see
+Not yet delivered).
 
 Clocks
 ======
 
-=========  ====================  ====================  ===================================
-Clock      Functional mode       Shift and capture     Pin on the placed engine, first run
-=========  ====================  ====================  ===================================
-clk        1.11 GHz (0.9009 ns)  100 MHz (10 ns)       M4, west edge, y = 198.732 um
-ring_clk   100 MHz (10 ns)       100 MHz (10 ns)       M6, west edge, y = 181.008 um
-=========  ====================  ====================  ===================================
+=========  ====================  ====================  ====================
+Clock      Functional mode       Shift and capture     Pin
+=========  ====================  ====================  ====================
+clk        1.11 GHz (0.9009 ns)  100 MHz (10 ns)       M4, west edge
+ring_clk   100 MHz (10 ns)       100 MHz (10 ns)       M4, west edge
+=========  ====================  ====================  ====================
 
 The two clocks are asynchronous, and the engine synchronizes every
 crossing itself. Both are timed with 27 ps of setup and 8 ps of hold
-uncertainty, which must cover the chip's jitter. The engine builds its
-own clock tree from the clk pin, and its insertion delay will come with
-the timing views.
+uncertainty, which must cover the chip's jitter.
+
+The engine builds its own clock tree from each clock pin. Its timing
+views give the insertion delay as clock tree paths from the pin to the
+registers of the top. The table gives them for a rising edge with a 20 ps
+transition at the pin. The minimum carries the early derate of 5% and the
+maximum the late one.
+
+=======  =====================  =====================
+Corner   clk (ps)               ring_clk (ps)
+=======  =====================  =====================
+SS       379.1 to 457.2         248.9 to 262.9
+TT       286.5 to 350.0         192.4 to 203.8
+FF       233.7 to 288.5         159.6 to 169.7
+=======  =====================  =====================
+
+The tiles' clock pins are reached earlier (206.6 ps at SS at the earliest
+tile), because the tile's own tree adds 158.0 to 203.3 ps at SS before its
+registers (tile's slow view). Every port arc of the engine's views already
+contains the insertion, so the chip's tree takes the clk and ring_clk pins
+as macro clock pins with these delays, and the port timing follows from
+the arcs.
 
 Both clocks must run while either reset is asserted, because the logic
 behind the reset synchronizers resets synchronously.
 
+Scan and test modes
+===================
+
 In functional operation scan_en and test_mode are held low. In shift both
-are high, and in capture scan_en is low and test_mode high. The 27 scan
-chains are indexed as in the interface specification, section Engine
-ports.
+are high, and in capture scan_en is low and test_mode high. In test mode
+each reset synchronizer passes its raw reset, so the tester controls every
+reset directly. Shift runs at 100 MHz on both clocks.
+
+Every chain has its own pair of engine scan ports, and chain index 4k+j
+is chain j of tile k. The tile chains pass straight through the engine
+from scan_in to scan_out. The chains of runs tile-6 and engine-6 are these:
+
+===========================  ===========  ========  ================================
+Chains                       Index        Clock     Flops
+===========================  ===========  ========  ================================
+0 to 3 of tile k             4k to 4k+3   clk       2,473, 2,474, 2,473 and 2,474
+Top                          24 and 25    clk       5,992 each
+Top                          26           ring_clk  560
+===========================  ===========  ========  ================================
+
+Each chain ends on a flop that reset clears, so scan_out is known once
+reset has been applied. The six flops of the three reset synchronizers are
+the only flops outside the chains.
 
 Resets
 ======
@@ -79,99 +286,8 @@ r_tready is not registered at its pin, so it must arrive within its
 450 ps like a registered input, and the engine uses the rest of the
 period to reach the collector. The path from rst_n to q_tready and
 ld_tready, and from ring_rst_n to ring_in_ready, takes at most 450 ps
-inside the engine.
-
-Outline and pins
-================
-
-The engine's pins are placed by the pin placer on M4 alone, one track
-apart, and the routed engine (run engine-3) has them as below. The
-engine abstract of a routed engine gives the exact order.
-
-=========  =====  ===========  =========================  ================================
-Edge       Pins   Layers       y range                    Ports
-=========  =====  ===========  =========================  ================================
-West       675    M4           173.8 to 223.6 um          Queries, results, ring, scan,
-                                                          test, clocks and resets
-East       67     M4           195.9 to 204.6 um          Loader
-=========  =====  ===========  =========================  ================================
-
-The supply pins are on M9 (see Power).
-
-Tile abstract and pin order
----------------------------
-
-The tile abstract describes wmr_tile as a 172.80 um square. It blocks M1
-to M5 over the whole tile and M6 outside the three reserved bands, and its
-VDD and VSS pins are horizontal M6 straps between the bands. So far the
-abstract has been written only from the placed tile, first run. The pin
-positions are fixed by the floorplan stage, so routing does not move
-them.
-
-The 287 signal pins lie on M5 along the south edge (y = 0), each 0.024 um
-wide and 0.192 um deep, with centres 0.528 um apart from x = 13.020 um to
-x = 164.028 um. Every bus runs with bit 0 furthest west, and ports of one
-group are in alphabetical order.
-
-====================================================  =====  =====================
-Pins, from west to east                               Count  Centre x (um)
-====================================================  =====  =====================
-scan_en, test_mode, scan_in[0], scan_out[0]           4      13.020 to 14.604
-tq_credit, tq_data[0] to tq_data[63], tq_valid        66     15.132 to 49.452
-scan_in[1], scan_out[1]                               2      49.980 to 50.508
-tr_credit, tr_data[0] to tr_data[63], tr_valid        66     51.036 to 85.356
-rst_n                                                 1      85.884
-clk                                                   1      86.412
-scan_in[2], scan_out[2]                               2      86.940 to 87.468
-rg_ack, rg_addr, rg_rdata, rg_valid, rg_wdata,        75     87.996 to 127.068
-rg_write
-scan_in[3], scan_out[3]                               2      127.596 to 128.124
-tl_credit, tl_data[0] to tl_data[63], tl_header,      68     128.652 to 164.028
-tl_last, tl_valid
-====================================================  =====  =====================
-
-In the engine the tiles of the north row (0, 2 and 4) are placed unrotated
-and those of the south row (1, 3 and 5) mirrored about the x axis, so
-every tile's pins face the spine in the same west-to-east order. The
-columns start at x = 0, 179.712 and 359.424 um. The south row spans
-y = 0 to 172.80 um and the north row y = 224.64 to 397.44 um.
-
-Reserved M6 bands
-=================
-
-The engine leaves M6 empty in six horizontal bands for the chip's buses
-between engines. Each band runs across the whole width (x = 0 to
-532.224 um), channels included, and is one ninth of a tile high.
-
-==========================  =================
-Tile row                    Band y range (um)
-==========================  =================
-South (tiles 1, 3 and 5)    19.20 to 38.40
-South (tiles 1, 3 and 5)    76.80 to 96.00
-South (tiles 1, 3 and 5)    134.40 to 153.60
-North (tiles 0, 2 and 4)    243.84 to 263.04
-North (tiles 0, 2 and 4)    301.44 to 320.64
-North (tiles 0, 2 and 4)    359.04 to 378.24
-==========================  =================
-
-The chip may route its own wires over the engine on M6 only inside these
-bands. Outside them the engine uses M6 for its own routing and straps.
-
-Power
-=====
-
-The engine's VDD and VSS pins are vertical M9 straps, 1.6 um wide, that
-run over the whole height of the engine. Each net has 25 of them, 21.6 um
-apart. The chip's grid must connect to every strap.
-
-The static IR-drop limit of 3% (18.9 mV at 0.63 V) is shared inside the
-engine. The engine's own grid takes 1.5% from its M9 pins down to the
-tiles' M6 pins, and each tile takes 1.5% below them. The engine's share
-is measured from an ideal supply at its M9 pins, so the drop in the
-chip's grid above those pins is outside this budget and must be allowed
-for by the chip. The engine's workload power has not been
-analysed yet, and the macros' share is given in the design
-specification, section Power plan.
+inside the engine. In func mode the scan ports keep their hold checks
+only, because scan_en is held low and nothing reads scan_out.
 
 Streams
 =======
@@ -203,11 +319,11 @@ host must follow this sequence:
 
 Once a header reaches a tile, the tile admits no new query until the
 TLAST beat of that packet has been consumed, and it takes the header only
-when all its queries have finished. Queries to a tile that is being loaded wait in its queues, and
-once these are full they hold the query stream for every tile. Queries
-admitted between the packets of one image are answered UNLOADED. The
-host should therefore load between workloads, or stop sending queries to
-the tiles that it loads.
+when all its queries have finished. Queries to a tile that is being
+loaded wait in its queues, and once these are full they hold the query
+stream for every tile. Queries admitted between the packets of one image
+are answered UNLOADED. The host should therefore load between workloads,
+or stop sending queries to the tiles that it loads.
 
 A beat is taken only when every tile named by the packet has room for it,
 so a broadcast runs at the pace of its slowest tile. Loads into column 0
@@ -218,25 +334,77 @@ derived from the loader credits and has not been measured.
 After a core reset in the middle of a load, the host must start again
 with a header and reload every tile in full.
 
-Hand-off views
-==============
+Base and mirroring revisions
+============================
 
-``make layout`` builds, for each level, the GDS (``final.gds``), the netlist
-(``final.v``), the parasitics (``final.spef``, one set of extraction rules
-serves every corner) and the placed and routed database. The tile's abstract
-(``views/wmr_tile.lef``) and its Liberty at the slow, typical and fast
-corners (``views/wmr_tile_*.lib``) come from the routed tile, each view in a
-session with its corner alone and from constraints without the port driving
-cell. ``make engine-views`` writes the engine's own abstract and Liberty in
-the same way, with the tile's view of each corner inside. The engine's
-models leave out the ready gates' path delays from the reset pins (the
-timer writes no exception that names an end point), so those bounds hold
-only as the constraints give them. The constraints of both levels are in
-``constraints/``.
+Both revisions are delivered, because shard mirroring waits on the
+approval of its software. The mirroring revision is an ECO on the routed
+base engine. It keeps the outline, the pins, the supply grid, the clock
+tree and the six tiles, and adds or moves at most 250 cells of the top,
+for the pair choice in the dispatcher's fence and a write path in the top
+ring node. The streams, their formats,
+the port timing and every register but MIRROR are the same in both
+revisions (interface specification, section Shard mirroring revision).
+
+The differences seen by the chip are these:
+
+- MIRROR (target 0, address 0x10) holds three pair enables in the
+  mirroring revision, for tiles 0 and 1, 2 and 3, and 4 and 5. In the
+  base revision it reads zero and ignores writes.
+- With MIRROR at zero since the last core reset, the mirroring revision
+  behaves cycle for cycle like the base in func mode at every engine
+  port, and at the ring ports when ring_clk has the same phase against
+  clk in both.
+- The new flops join the top's scan chains, so the chain lengths and
+  scan_out in shift and capture differ, and test patterns are made for
+  each revision.
+- Each revision has its own GDS, netlist, parasitics and timing views.
+  The tile's files serve both.
+
+Software turns mirroring on as follows:
+
+1. To tell the revisions apart, write 1 to MIRROR, read it back and then
+   write the value that it wants. The read gives 1 only in the mirroring
+   revision. The probe enables tiles 0 and 1 while it lasts, so it is made
+   while those tiles hold the same shard or while no query for them is
+   sent.
+2. Load both tiles of each pair that is to be enabled with the same
+   shard, with both tiles named in the mask of every packet. The engine
+   does not check that the two images match.
+3. Write MIRROR with the bits of the pairs to enable. Every beat taken at
+   q_* after the write's response has been received is routed with the
+   new bits.
+4. Match results by tile field and tag, as in the base revision. The tile
+   field of a query is never changed, and results with one tile field can
+   come from both tiles of its pair in any order.
+
+To reload an enabled pair, software either names both tiles in every
+packet, and then accepts answers from the old image, UNLOADED and the new
+image in any order across the two tiles during the load, or clears the
+pair's bit first. After clearing it, software waits for the result of
+every query for the pair sent before the write's response, loads both
+tiles and sets the bit again. A core reset clears MIRROR, and software
+writes it again afterwards. A ring reset leaves MIRROR as it is, and a
+write that a ring reset may have dropped is checked by reading MIRROR
+back once ring_in_ready has risen again.
+
+The pair choice can hold a beat that the base revision would accept, when
+the beat has lanes for both tiles of an enabled pair, or lanes for tile 1
+beside lanes for tiles 6 and 7. Such a beat waits until credits return,
+as a beat for a full queue does. While both tiles of a pair take a load,
+that wait lasts for the whole load, so software should not send such
+beats then.
 
 Not yet delivered
 =================
 
 The engine is not signed off, and the following are still missing:
 
-- the shard mirroring revision and its ECO script
+- the mirroring revision's ECO layout, and with it its hand-off set
+  (GDS, views, netlist, parasitics and SDC, with the ECO script and
+  its patches). ``make handoff-mirroring`` fails with a message until the
+  ECO layout exists.
+- M6 openings in the engine's abstract over the reserved bands, as the
+  tile's abstract has. The abstract of run engine-6 blocks M6 over the
+  whole engine.
+- the engine's workload power

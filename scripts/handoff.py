@@ -1,0 +1,237 @@
+import argparse
+import datetime
+import hashlib
+import os
+import subprocess
+import sys
+import textwrap
+
+# SDC BY MODE
+# The constraints stop when SIGNOFF_MODE is unset and then take the mode from it. A copy for one
+# mode replaces those two statements by a plain assignment, so that it reads the same in any
+# session, whatever the environment holds.
+MODE_CHECK = [
+    "if {![info exists ::env(SIGNOFF_MODE)]} {",
+    "}",
+]
+MODE_LINE = "set mode $::env(SIGNOFF_MODE)"
+MODES = ("func", "shift", "capture")
+
+
+class Failed(Exception):
+    pass
+
+
+def write_mode_sdc(source, mode, target):
+    if mode not in MODES:
+        raise Failed(f"unknown mode {mode}")
+    try:
+        lines = open(source).read().split("\n")
+    except OSError as error:
+        raise Failed(f"{source}: {error}")
+    starts = [index for index, line in enumerate(lines) if line == MODE_CHECK[0]]
+    modes = [index for index, line in enumerate(lines) if line == MODE_LINE]
+    if len(starts) != 1 or len(modes) != 1:
+        raise Failed(f"{source}: expected one check of SIGNOFF_MODE and one '{MODE_LINE}', "
+                     f"found {len(starts)} and {len(modes)}")
+    start = starts[0]
+    if lines[start + 2] != MODE_CHECK[1] or modes[0] != start + 3:
+        raise Failed(f"{source}: the check of SIGNOFF_MODE is not the three lines before '{MODE_LINE}'")
+    kept = lines[:start] + [f"set mode {mode}"] + lines[start + 4:]
+    if any("SIGNOFF_MODE" in line for line in kept):
+        raise Failed(f"{source}: SIGNOFF_MODE is read in more than one place")
+    with open(target, "w") as handle:
+        handle.write("\n".join(kept))
+
+
+# README
+# Each folder's list of files, in the order of the README's table, with their sources in the
+# flow. A file that is missing or empty stops the README.
+CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+
+FOLDERS = {
+    "base": {
+        "title": "wmr_engine hand-off, base revision",
+        "files": [("wmr_engine.gds", "GDS of the engine, with the tile's GDS merged into its six copies",
+                   "build/wmr_engine/final.gds")]
+        + [("wmr_engine.lef", "Abstract of the engine", "build/wmr_engine/views/wmr_engine.lef")]
+        + [(f"wmr_engine_{corner}.lib", f"Timing model at the {kit} corner, with the tile's {corner} view inside",
+            f"build/wmr_engine/views/wmr_engine_{corner}.lib") for corner, kit in CORNERS]
+        + [("wmr_engine.v", "Netlist of the routed engine, fill and tap cells included",
+            "build/wmr_engine/final.v"),
+           ("wmr_engine.spef", "Parasitics of the routed engine, for every corner",
+            "build/wmr_engine/final.spef"),
+           ("wmr_engine_pins.csv", "Pin order, from the routed engine's DEF", "build/wmr_engine/final.def")]
+        + [(f"wmr_engine_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_engine.sdc")
+           for mode in MODES],
+    },
+    "tile": {
+        "title": "wmr_tile hand-off",
+        "files": [("wmr_tile.gds", "GDS of the tile", "build/wmr_tile/final.gds"),
+                  ("wmr_tile.lef", "Abstract of the tile, with M6 open in the three reserved bands",
+                   "build/wmr_tile/views/wmr_tile.lef")]
+        + [(f"wmr_tile_{corner}.lib", f"Timing model at the {kit} corner",
+            f"build/wmr_tile/views/wmr_tile_{corner}.lib") for corner, kit in CORNERS]
+        + [("wmr_tile.v", "Netlist of the routed tile, fill and tap cells included", "build/wmr_tile/final.v"),
+           ("wmr_tile.spef", "Parasitics of the routed tile, for every corner", "build/wmr_tile/final.spef"),
+           ("wmr_tile_pins.csv", "Pin order, from the routed tile's DEF", "build/wmr_tile/final.def")]
+        + [(f"wmr_tile_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_tile.sdc")
+           for mode in MODES],
+    },
+}
+
+NOTES = {
+    "base": ["""\
+The tiles are frozen, so the tile's own files in ``../tile`` serve this revision and the
+mirroring revision alike. The SRAM macros have no GDS in the kit, and their cells in the GDS are
+empty.""", "corners", """\
+The timing models leave out the paths from the reset pins through the ready gates, because the
+timer writes no model arc for a path bound that names an end point. Those bounds hold only as
+the constraints give them.""", "pins"],
+    "tile": ["""\
+The tile is placed six times in the engine and is the same in both revisions. The SRAM macros
+have no GDS in the kit, and their cells in the GDS are empty.""", "corners", "pins"],
+}
+
+PIN_NOTE = """\
+The pin table has one row for each signal pin, numbered along its edge from west to east (south
+and north edges) or from south to north (east and west edges). Each shape of a supply pin has a
+row too, ordered by layer and then from south to north, with the edges that it touches or
+``none``. Positions are the centres of the shapes in um from the block's lower left corner,
+and width and height are their sizes."""
+
+CORNER_NOTE = """\
+The kit has one set of extraction rules, so there is one RC corner, and one SPEF serves every
+corner. The SRAM macros have typical timing only, which every corner reads with a 10% derate,
+so every figure of a path through them is an estimate."""
+
+
+def corner_table(design):
+    rows = [("Corner", "Timing model", "Parasitics")]
+    rows += [(kit, f"{design}_{corner}.lib", f"{design}.spef") for corner, kit in CORNERS]
+    return table(rows)
+
+
+SDC_NOTE = """\
+The constraints of the flow are one file that takes its mode from the environment variable
+SIGNOFF_MODE. Each SDC here is that file with the mode set in its place, and nothing else
+changed. The port budgets count from the mean clock arrival at the port registers, which the SDC
+measures in the timing session with procedures that it sources from the sign-off installation
+(``/opt/signoff/sdc.tcl``). Read it into a session of the routed layout with its parasitics,
+after setting the Tcl variable clock_tree_built to 1, so that the clocks are propagated. Without
+that variable the budgets count from the ideal clock edge. In a session with several corners,
+the environment variable SDC_CORNER names the corner whose mean arrival the reset bounds count
+from.
+"""
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True, check=True)
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise Failed(f"no commit to name: {error}")
+    text = head.stdout.strip()
+    if changes.stdout.strip():
+        text += ", with changes to tracked files that are not committed"
+    return text
+
+
+def database(path, run):
+    try:
+        stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    except OSError as error:
+        raise Failed(f"{path}: {error}")
+    name = f"run {run}" if run else "a run not named on the command line"
+    return f"{name}, ``{path}`` of {stamp:%Y-%m-%d %H:%M} UTC (SHA-256 {sha256(path)[:16]})"
+
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def write_readme(kind, folder, sources):
+    layout = FOLDERS[kind]
+    rows = [("File", "Content", "Made from", "Size (bytes)", "SHA-256 (first 16)")]
+    for name, content, source in layout["files"]:
+        path = os.path.join(folder, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise Failed(f"{path} is missing or empty")
+        rows.append((name, content, f"``{source}``", f"{os.path.getsize(path):,}", sha256(path)[:16]))
+    expected = {name for name, _, _ in layout["files"]} | {"README.rst"}
+    extra = sorted(set(os.listdir(folder)) - expected)
+    if extra:
+        raise Failed(f"{folder} holds files that no list names: {', '.join(extra)}")
+
+    text = [layout["title"], "=" * len(layout["title"]), ""]
+    text.append("The files below were copied by ``make handoff`` from the flow's results.")
+    text.append("")
+    for label, value in sources:
+        text.append(f"- {label}: {value}")
+    text.append(f"- Commit of the checkout: {commit()}")
+    text += ["", textwrap.fill("The flow's content stamps rebuild a database whenever one of its inputs "
+                               "changes, so the databases match this checkout's sources and settings.", 96), ""]
+    text += [table(rows), ""]
+    design = layout["files"][0][0].split(".")[0]
+    for note in NOTES[kind]:
+        if note == "corners":
+            text += [CORNER_NOTE, "", corner_table(design), ""]
+        elif note == "pins":
+            text += [PIN_NOTE, ""]
+        else:
+            text += [note, ""]
+    text.append(SDC_NOTE)
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off files: SDC by mode and the folders' README")
+    commands = parser.add_subparsers(dest="command", required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("source")
+    sdc.add_argument("mode")
+    sdc.add_argument("target")
+    readme = commands.add_parser("readme")
+    readme.add_argument("kind", choices=sorted(FOLDERS))
+    readme.add_argument("folder")
+    readme.add_argument("--tile-database", required=True)
+    readme.add_argument("--tile-run", default="")
+    readme.add_argument("--engine-database")
+    readme.add_argument("--engine-run", default="")
+    arguments = parser.parse_args()
+
+    if arguments.command == "sdc":
+        write_mode_sdc(arguments.source, arguments.mode, arguments.target)
+        return 0
+    sources = []
+    if arguments.kind == "base":
+        if not arguments.engine_database:
+            raise Failed("the base revision needs --engine-database")
+        sources.append(("Engine", database(arguments.engine_database, arguments.engine_run)))
+    sources.append(("Tile", database(arguments.tile_database, arguments.tile_run)))
+    write_readme(arguments.kind, arguments.folder, sources)
+    print(f"{arguments.folder}/README.rst written")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failed as error:
+        print(f"hand-off: {error}", file=sys.stderr)
+        sys.exit(1)
