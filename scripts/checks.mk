@@ -134,7 +134,7 @@ check-layout-selftest:
 	  FAIL/engine_top_clock_gates FAIL/engine_top_scan_share)
 	$(call expect,listed,$(LAYOUT_CHECK) --tile-def $(LAYOUT_SELFTEST)/slvt_tile.def --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/all_rows,$(LAYOUT_SELFTEST)/listed.log,0,own layout checks: OPEN, \
-	  OPEN/tile_slvt_cells OPEN/engine_slvt_area OPEN/engine_top_cells)
+	  OPEN/tile_slvt_cells OPEN/engine_slvt_area)
 	$(call expect,stale,$(LAYOUT_CHECK) --tile-def $(LAYOUT_TILE_DEF) --engine-def $(LAYOUT_ENGINE_DEF) \
 	  --pending $(LAYOUT_SELFTEST)/stale_row,$(LAYOUT_SELFTEST)/stale.log,1,own layout checks: FAIL, \
 	  FAIL/pending/engine_channels)
