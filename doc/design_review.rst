@@ -17,13 +17,11 @@ The last column names the testbench run, harness or flow run that checks
 each case. Every testbench run named here and the grant-trace harness pass
 on the RTL (runs bench-1 and mutants-2 in the run table). The four-state
 simulation after reset passes on both routed netlists, flat timing across
-the levels passes in every mode at SS and FF, and the engine's clock and
-slack checks pass in its whole sign-off run (runs engine-3 and signoff-1).
-The engine's IR-drop run with each tile's full power on its pins failed in
-its first whole run and is repeated on the finished layout (see the run
-table). The mirroring cases are checked on the patched copy by make
-eco-tests, eco-model-check, eco-grant-trace and eco-bench, which pass
-there but are not yet in the run table. Where no run checks a case, or
+the levels passes in every mode at SS and FF (engine-6), and the engine's
+clock, slack and IR-drop checks pass in its whole sign-off run (signoff-3),
+with each tile's full power on its pins. The mirroring cases are checked on
+the patched copy by make eco-tests, eco-model-check, eco-grant-trace and
+eco-bench, which pass there (run eco-rtl-1 in the run table). Where no run checks a case, or
 checks only part of it, the last column says so.
 
 .. list-table::
@@ -149,7 +147,8 @@ checks only part of it, the last column says so.
        tile's full workload power, macros included (1.5 mW for each
        256x64 and 0.9 mW for each 256x32 macro, 16 a tile), and the
        reported total must contain all six tiles.
-     - the engine's sign-off ir run, not yet run
+     - the engine's sign-off ir run in signoff-3: 596.0 mW in all,
+       6 x 94.03 mW in the tiles, 0.49% on VDD and 0.41% on VSS
 
 The review also recomputed these budgets, which held:
 

@@ -190,3 +190,123 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`mutants`
+   * - hold-1
+     - wmr_engine
+     - global route: delay cell on 243 inputs
+     - n/a
+     - n/a
+     - 1,236 hold buffers
+     - 0
+     - not routed
+     - n/a
+     - :doc:`hold_repair`
+   * - hold-2
+     - wmr_engine
+     - global route: scan order by clock leaf, hold margin 5 ps
+     - n/a
+     - n/a
+     - 776 hold buffers
+     - 0
+     - not routed
+     - n/a
+     - :doc:`hold_repair`
+   * - hold-3
+     - wmr_engine
+     - GDS: no padding of ends that meet the margin
+     - +30.5
+     - 0
+     - 0.0 at FF, 168 hold buffers
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`hold_repair`
+   * - hold-4
+     - wmr_engine
+     - GDS: hold margin 8 ps on global routes
+     - +31.8
+     - 0
+     - +2.5 at FF, 199 hold buffers
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`hold_repair`
+   * - hold-5
+     - wmr_engine
+     - global route, stopped: delay buffer at the port; taps 38.5 ps apart
+     - -43.9 after the tree
+     - n/a
+     - 70 hold buffers after the tree
+     - n/a
+     - not routed
+     - n/a
+     - :doc:`hold_repair`
+   * - hold-6
+     - wmr_engine
+     - GDS: tap trims
+     - +37.2
+     - 0
+     - +4.0 at FF, 43 hold buffers
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`hold_repair`
+   * - eco-trial-1
+     - wmr_engine
+     - synthesis of the mirroring change; credit loop and fence room on engine-6
+     - +115.7 (credit loop)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 945 um2 free in the fence
+     - :doc:`eco_trial`
+   * - tile-6
+     - wmr_tile
+     - GDS, clean build of tile-5's scripts in the sign-off run signoff-3
+     - +29.3
+     - 0
+     - +10.2 at FF
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`worst_paths`
+   * - engine-6
+     - wmr_engine
+     - GDS, clean build with the hold repair fixed at its causes, in signoff-3
+     - +37.2
+     - 0
+     - +4.0 at FF, 43 hold buffers
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`hold_repair`
+   * - mutant-proofs-1
+     - both
+     - proofs of survivors 105, 107 and 110 under their drive: all three equal to the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`
+   * - eco-rtl-1
+     - wmr_engine, mirroring
+     - mirroring RTL on the patched copy: eco-tests 27 passed, eco-grant-trace four runs without a mismatch, eco-model-check 26 passed, eco-bench passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/design_review.rst``
+   * - signoff-3
+     - both
+     - whole sign-off runs of tile-6 and engine-6 from one make signoff in a clean clone at 7dcc5df: SIGNOFF PASS at both levels
+     - +34.1 tile, +39.1 engine
+     - 0
+     - +9.3 tile, +4.3 engine at FF
+     - 0
+     - 0 (deck, 432 of 2,160 windows at the engine)
+     - 7,970 tile, 8,170 top
+     - :doc:`signoff`

@@ -1,4 +1,22 @@
 name,figure,value
+wmr_engine,bench_contexts,40
+wmr_engine,bench_min_tile_steps_per_cycle,4.932
+wmr_engine,bench_window_end_ns,9146.7
+wmr_engine,bench_window_start_ns,7346.7
+wmr_engine,cell_area_um2,8169.61
+wmr_engine,core_area_um2,25291.3
+wmr_engine,die_area_um2,211527
+wmr_engine,excepted_endpoints,1759
+wmr_engine,exceptions,20
+wmr_engine,hold_slack_ns,0.004266
+wmr_engine,max_delays_ns,38.1928
+wmr_engine,period_ns,0.9009
+wmr_engine,power_mw,595.967
+wmr_engine,setup_slack_ns,0.039142
+wmr_engine,synth_cells,40748
+wmr_engine,tile_step_share,0.7398
+wmr_engine,timed_endpoints,78330
+wmr_engine,wire_length_um,483561
 wmr_tile,bench_contexts,40
 wmr_tile,bench_min_tile_steps_per_cycle,4.932
 wmr_tile,bench_window_end_ns,9146.7

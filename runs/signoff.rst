@@ -96,3 +96,67 @@ had not finished when this record was written.
 With the bench that catches the tile-level survivors, the engine's lock, design, bench,
 coverage and mutant checks pass together (100% lines and branches, mutants 30 of 30 and 19 of
 20, survivor 105), as CI runs them.
+
+Third runs (signoff-3)
+----------------------
+
+One ``make signoff RUN_CPUS=8-14 THREADS=7 SIGNOFF_CORES="10 --record"`` was run in a clean
+clone at commit 7dcc5df. It built the tile (tile-6) and the engine (engine-6, with the hold
+repair fixed at its causes, ``runs/hold_repair.rst``) from the repository, and ran the sign-off
+command in full on each, the engine beside the tile's run, so that its levels check found the
+tile's drc and lvs on the same GDS. The tile took 36 minutes and the engine 107, about 70 of them in
+DRC on 432 of the die's 2,160 windows. The lock check reads N/A in a clone with nothing beside
+it to compare.
+
+::
+
+    SIGNOFF PASS wmr_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wmr_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=====================================  =================  =================
+Figure                                 wmr_tile           wmr_engine
+=====================================  =================  =================
+Setup slack at SS, func                +34.1 ps           +39.1 ps
+Hold slack at FF, every mode           +9.3 ps            +4.3 ps
+Port registers about the mean arrival  15.1 ps            12.4 ps
+Clock skew, clock slew                 27.7 ps, 31.5 ps   24.0 ps, 27.3 ps
+Clock latency at SS                    197.7 ps           458.8 ps
+Workload power                         94.03 mW           596.0 mW
+Static drop, VDD and VSS               1.06%, 1.05%       0.49%, 0.41%
+Placed cells                           51,610             47,217 (top)
+Die area                               29,860 um2         211,527 um2
+DRC markers judged                     0                  0
+Lines, branches                        100%, 100%         100%, 100%
+Mutants caught, control mutants        100%, 95%          100%, 95%
+=====================================  =================  =================
+
+The engine's static drop comes from an analysis in which each tile's supply pins carry that
+tile's own workload power, SRAMs included. Its script sets every tile to the power of the
+tile's run, and its report counts the whole engine::
+
+    note: each wmr_tile counts with the 94.03 mW of its own run
+    "u_tile0" "0.09402787218549616"   ... the same for u_tile1 to u_tile5
+    Total power      : 5.96e-01 W
+    Percentage drop  : 0.49 %         (VDD; 0.41 % on VSS)
+
+The total, 596.0 mW, is six tiles at 94.03 mW (564.2 mW) and the top's 31.8 mW. Tile and
+engine drops add up to 1.55% on VDD and 1.46% on VSS, against 3%.
+
+The engine's mutant check again left survivor 105 (control), which ``make mutant-proofs``
+proves equal to the RTL under the drive it gets (``runs/mutants.rst``). The tile's figures are
+those of signoff-2, because tile-6 is the same layout as tile-5.
+
+After the two sign-off runs, ``make signoff`` ran the own checks. The layout self-test failed
+on one expectation, its listed case still expecting the top's cell row to be open, which the
+corrected plan had closed. Commit 2748198 corrected the expectation, and the own checks were
+then run again in the same clone on the same layout, with no layout stage rebuilt::
+
+    own layout checks: PASS          (15 passed, 0 failed)
+    flat timing: PASS                (worst setup +29.3 ps at SS, hold +4.0 ps at SS, +6.9 ps at FF)
+
+The other own checks had passed within ``make signoff`` itself: the scan shift through every
+chain of both netlists (6,144 and 16,384 shifts), the four-state runs (8 and 32 control
+outputs known after reset), the model check and grant traces (185,526 and 185,622 checks, and
+the broken model failing), equivalence of both finished netlists with the RTL, and the
+floorplan check with its self-test. The make target itself exited with an error because of the
+self-test, so a single ``make signoff`` in which every own script passes is still to be run.
