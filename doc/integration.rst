@@ -146,11 +146,11 @@ levels. The engine's own grid takes 1.5% from its M9 pins down to the
 tiles' M6 pins, and each tile takes 1.5% below them. The engine's share
 is measured from an ideal supply at its M9 pins, so the drop in the chip's
 grid above those pins is outside this budget and must be allowed for by
-the chip. In run signoff-2 the engine (engine-4) dropped 0.49% on VDD and
-0.41% on VSS, and the tile (tile-5) 1.06%, with 94.0 mW a tile in the
-bench's workload window. No run records the engine's whole workload power
-yet. The macros' share is given in the design specification, section
-Power plan.
+the chip. In run signoff-3 the engine (engine-6) dropped 0.49% on VDD and
+0.41% on VSS, and the tile (tile-6) 1.06% and 1.05%, with 94.03 mW a tile
+in the bench's workload window. The engine draws 596.0 mW in that window,
+564.2 mW of it in the six tiles and 31.8 mW in the top. The macros' share
+is given in the design specification, section Power plan.
 
 Reserved M6 bands
 =================
@@ -175,9 +175,8 @@ these bands and found none at either level. The chip may route its own
 wires over the engine on M6 only inside the bands. Outside them the
 engine uses M6 for its own routing and straps.
 
-Note that the engine's abstract blocks M6 over the whole engine, bands
-included, so a chip router that reads it cannot use the bands yet (see
-Not yet delivered).
+The engine's abstract blocks M6 in strips between these bands and leaves
+the six bands open across the whole width, channels included.
 
 Clocks
 ======
@@ -398,13 +397,10 @@ beats then.
 Not yet delivered
 =================
 
-The engine is not signed off, and the following are still missing:
+Both levels of the base revision are signed off (run signoff-3). The
+following are still missing:
 
 - the mirroring revision's ECO layout, and with it its hand-off set
   (GDS, views, netlist, parasitics and SDC, with the ECO script and
   its patches). ``make handoff-mirroring`` fails with a message until the
   ECO layout exists.
-- M6 openings in the engine's abstract over the reserved bands, as the
-  tile's abstract has. The abstract of run engine-6 blocks M6 over the
-  whole engine.
-- the engine's workload power
