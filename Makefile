@@ -15,6 +15,7 @@ include tools/top_size.mk
 include tools/mutant_proofs.mk
 include eco/eco.mk
 include eco/tests.mk
+include eco/layout.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4

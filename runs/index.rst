@@ -310,3 +310,13 @@ cell area, without taps and macros.
      - 0 (deck, 432 of 2,160 windows at the engine)
      - 7,970 tile, 8,170 top
      - :doc:`signoff`
+   * - eco-layout-1
+     - wmr_engine, mirroring
+     - GDS: ECO on a copy of hold-6, 130 cells added, 0 moved; credit loop +29.2 ps
+     - +22.5
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`eco_layout`

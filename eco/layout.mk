@@ -1,0 +1,117 @@
+ifndef ECO_DIR
+include eco/eco.mk
+endif
+include tools/simulation.mk
+
+# The mirroring revision is laid out as a patch on the routed base engine. The base's database
+# and parasitics are inputs here: a missing one stops the run, and no base stage is started.
+# Every stage saves its own database in ECO_LAYOUT_DIR.
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_NETLIST = $(ECO_DIR)/cells/eco/$(ENGINE)/synth.v
+ECO_BASE_FILES = $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef
+ECO_LAYOUT_ENV = $(ENGINE_CLOCKED_ENV) FLOW_STAGE_DIR=$(ECO_LAYOUT_DIR) FLOW_BASE_DIR=$(ENGINE_DIR) \
+  FLOW_ECO_NETLIST=$(ECO_NETLIST)
+ECO_OPEN = $(ENGINE_OPEN) $(FLOW_CORNERS) flow/eco_open.tcl
+
+.PHONY: eco-layout eco-patch eco-place eco-route eco-final eco-gds eco-timing eco-scan-shift
+
+# $(call eco_stage,STAGE,INPUT,RESULT,BASE_INPUTS)
+# The base's files are hashed into the stamp, and are never targets here.
+define eco_stage
+$(ECO_LAYOUT_DIR)/$(1).stamp: $(2) FORCE
+	$$(call stamp_inputs,$(2) $(4) flow/eco_$(1).tcl $(ECO_OPEN) $(ENGINE_SDC) $(ENGINE_TILE_LEF) $(ENGINE_LIBS) $(ENGINE_FAST_LIBS),$$(ECO_LAYOUT_ENV))
+
+$(3): $(ECO_LAYOUT_DIR)/$(1).stamp
+	@echo "ECO stage $(1), log in $(ECO_LAYOUT_DIR)/$(1).log"
+	@env $$(ECO_LAYOUT_ENV) $$(call place_and_route,flow/eco_$(1).tcl,$(ECO_LAYOUT_DIR)/$(1).log)
+endef
+
+# STAGES
+# The patch compares the ECO netlist with the base layout, copies in the logic that changed and
+# sweeps what the base no longer needs. Placement moves only new cells, and routing redoes only
+# the nets whose pins changed. The final stage fills, writes the netlist and parasitics, and
+# counts the cells added, removed, resized and moved.
+$(eval $(call eco_stage,patch,$(ECO_NETLIST),$(ECO_LAYOUT_DIR)/patched.odb,$(ECO_BASE_FILES)))
+$(eval $(call eco_stage,place,$(ECO_LAYOUT_DIR)/patched.odb,$(ECO_LAYOUT_DIR)/placed.odb,$(ENGINE_DIR)/final.spef))
+$(eval $(call eco_stage,route,$(ECO_LAYOUT_DIR)/placed.odb,$(ECO_LAYOUT_DIR)/routed.odb))
+$(eval $(call eco_stage,final,$(ECO_LAYOUT_DIR)/routed.odb,$(ECO_LAYOUT_DIR)/final.odb))
+
+eco-patch: $(ECO_LAYOUT_DIR)/patched.odb
+eco-place: $(ECO_LAYOUT_DIR)/placed.odb
+eco-route: $(ECO_LAYOUT_DIR)/routed.odb
+eco-final: $(ECO_LAYOUT_DIR)/final.odb
+
+# GDS
+# As the base's, with the base tile's GDS for each of the six tiles.
+$(ECO_LAYOUT_DIR)/gds.stamp: $(ECO_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(ECO_LAYOUT_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_CELL_GDS) $(ASAP7_DIR)/KLayout/asap7.lyt,$(ENGINE_LEFS))
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.stamp
+	@echo "GDS of the ECO engine, log in $(ECO_LAYOUT_DIR)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_LAYOUT_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ENGINE_LEFS) --reference-dir $(ECO_LAYOUT_DIR) \
+	  > $(ECO_LAYOUT_DIR)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' $(PINNED) klayout -zz -rd design_name=$(ENGINE) -rd in_def=$(ECO_LAYOUT_DIR)/final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE_DIR)/final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_LAYOUT_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_LAYOUT_DIR)/gds.log 2>&1
+
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+
+# DESIGN DESCRIPTION
+# Sign-off reads the revision's sources from the patched copy, so the revision's design
+# description names them there, and the flow is this file.
+ECO_DESIGN = $(ECO_DIR)/design/$(ENGINE).json
+
+$(ECO_DESIGN): $(ECO_SRC)/patched.stamp
+	mkdir -p $(@D)
+	sed -E -e 's#"(rtl|tb|model|constraints|doc)/#"$(ECO_SRC)/\1/#' -e 's#"flow/engine.mk"#"eco/layout.mk"#' \
+	  $(ECO_SRC)/designs/$(ENGINE).json > $@
+
+eco-layout: eco-final eco-gds $(ECO_DESIGN)
+
+# TIMING
+# Setup at the slow corner and hold at the fast one, each in a session of its own, on the base
+# and on the ECO engine, with the worst slack into the dispatcher's credit counters. Hold of
+# the scan hops is read in the shift mode, where scan_en is 1.
+ECO_TIMING_DIR = $(ECO_LAYOUT_DIR)/timing
+ECO_CREDIT_LOOP = credit *u_dispatcher.free*
+
+# $(call eco_worst_paths,STAGE_DIR,CORNER,MODE,REPORT)
+define eco_worst_paths
+	@env $(ENGINE_CLOCKED_ENV) FLOW_STAGE_DIR=$(1) SIGNOFF_MODE=$(3) SDC_CORNER= WORST_CORNER=$(2) \
+	  WORST_REPORT=$(4) WORST_LOOPS="$(if $(filter func,$(3)),$(ECO_CREDIT_LOOP))" \
+	  $(call place_and_route,scripts/worst_paths.tcl,$(4:.txt=.log))
+	@awk '/ group /{group = $$0; shown = 0} /\((MET|VIOLATED)\)$$/ && !shown {print "$(notdir $(4:.txt=)), " group ": " $$(NF-1) " " $$NF; shown = 1} /^loop/' $(4)
+endef
+
+eco-timing: $(ECO_LAYOUT_DIR)/final.odb
+	@mkdir -p $(ECO_TIMING_DIR)
+	$(call eco_worst_paths,$(ENGINE_DIR),slow,func,$(ECO_TIMING_DIR)/base_setup_slow.txt)
+	$(call eco_worst_paths,$(ECO_LAYOUT_DIR),slow,func,$(ECO_TIMING_DIR)/eco_setup_slow.txt)
+	$(call eco_worst_paths,$(ENGINE_DIR),fast,func,$(ECO_TIMING_DIR)/base_hold_fast.txt)
+	$(call eco_worst_paths,$(ECO_LAYOUT_DIR),fast,func,$(ECO_TIMING_DIR)/eco_hold_fast.txt)
+	$(call eco_worst_paths,$(ENGINE_DIR),fast,shift,$(ECO_TIMING_DIR)/base_shift_hold_fast.txt)
+	$(call eco_worst_paths,$(ECO_LAYOUT_DIR),fast,shift,$(ECO_TIMING_DIR)/eco_shift_hold_fast.txt)
+
+# SCAN SHIFT
+# Every chain of the ECO engine with its new lengths, on the base tile's netlist, by the same
+# bench and shift length as the base engine's.
+ECO_SCAN_DIR = $(ECO_LAYOUT_DIR)/scan_shift
+
+$(ECO_SCAN_DIR)/tile.v: $(TILE_SIM_NETLIST) tests/scan_shift/prepare_netlist.py
+	@mkdir -p $(@D)
+	$(PREPARE_NETLIST) $(TILE_SIM_NETLIST) $@ --top $(TILE)
+
+$(ECO_SCAN_DIR)/engine.v: $(ECO_LAYOUT_DIR)/final.odb $(ECO_SCAN_DIR)/tile.v tests/scan_shift/prepare_netlist.py
+	$(PREPARE_NETLIST) $(ECO_LAYOUT_DIR)/final.v $@ --top $(ENGINE) --block $(TILE)=$(ECO_SCAN_DIR)/tile.v.scan_flops
+
+eco-scan-shift: $(ECO_SCAN_DIR)/engine.v $(ECO_SCAN_DIR)/tile.v
+	@echo "scan shift of $(ECO_LAYOUT_DIR)/final.v, log in $(ECO_SCAN_DIR)/engine.log"
+	@$(call gate_simulation,$(GATE_MODELS) $(ECO_SCAN_DIR)/tile.v $< $(SCAN_BENCH),scan_shift_tb,ENGINE, \
+	  shift_bits=$(SCAN_SHIFT_BITS_engine) flop_count_file=$<.scan_flops,$(ECO_SCAN_DIR)/engine.log) \
+	  || { tail -40 $(ECO_SCAN_DIR)/engine.log; exit 1; }
+	@grep -E "^chain|flops in|passed" $(ECO_SCAN_DIR)/engine.log
+	@grep -q "^scan shift passed" $(ECO_SCAN_DIR)/engine.log
+
+# EQUIVALENCE
+include tools/eco_layout_equivalence.mk
