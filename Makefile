@@ -8,7 +8,6 @@ ENGINE_RTL := $(call design_files,designs/wmr_engine.json)
 include flow/tile.mk
 include flow/engine.mk
 include flow/equivalence.mk
-include flow/handoff.mk
 include scripts/checks.mk
 include tests/tests.mk
 include tools/top_size.mk
@@ -16,6 +15,7 @@ include tools/mutant_proofs.mk
 include eco/eco.mk
 include eco/tests.mk
 include eco/layout.mk
+include flow/handoff.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
@@ -45,15 +45,24 @@ ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# Every level in full, the tile first, since the engine's run needs the tile's, then the
-# project's own checks of what the command does not measure. Each part runs even when an
-# earlier one fails, and the target fails if any did.
-OWN_SIGNOFF_CHECKS = test-scan own-checks grant-trace equivalence check-floorplan
+# Every level of both revisions in full, then the project's own checks of what the command does
+# not measure, on the base revision and on the mirroring one. The tile runs first, since the
+# engine's runs need the tile's; the two engine revisions then run side by side, each with
+# SIGNOFF_PAIR_CORES, and their reports are printed in turn. SIGNOFF_FLAGS goes to every run
+# (--record, --release). Each part runs even when an earlier one fails, and the target fails if
+# any did.
+OWN_SIGNOFF_CHECKS = test-scan own-checks grant-trace equivalence check-floorplan eco-own-checks
+SIGNOFF_PAIR_CORES ?= $(SIGNOFF_CORES)
+SIGNOFF_FLAGS ?=
 
-signoff: layout
+signoff: layout eco-layout
+	@mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) > build/signoff/wmr_engine.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/wmr_engine_eco.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) > build/signoff/wmr_engine_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; cat build/signoff/wmr_engine.log; \
+	wait $$eco || status=1; cat build/signoff/wmr_engine_eco.log; \
 	for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -18,8 +18,9 @@ Hand-off set
 ============
 
 ``make handoff`` copies the flow's results for the base revision into
-``build/handoff/base`` and the tile's into ``build/handoff/tile``. The
-tile is frozen, so its folder serves both revisions. Each folder has a
+``build/handoff/base``, those of the mirroring revision into
+``build/handoff/mirroring`` and the tile's into ``build/handoff/tile``.
+The tile is frozen, so its folder serves both revisions. Each folder has a
 README that lists its files with their sizes and checksums, the runs and
 databases that they come from and the commit of the checkout.
 
@@ -31,7 +32,9 @@ base        Engine GDS with the tile merged into its six copies, abstract,
             for the func, shift and capture modes
 tile        Tile GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF,
             pin table, and SDC for the three modes
-mirroring   Not built yet (see Not yet delivered)
+mirroring   The same files for the ECO engine, and in ``eco/`` the
+            change's patches, tests and make rules with the ECO stage's
+            layout scripts
 ==========  ==============================================================
 
 The kit has one set of extraction rules, so there is one RC corner and
@@ -232,8 +235,9 @@ from scan_in to scan_out. The chains of runs tile-6 and engine-6 are these:
 Chains                       Index        Clock     Flops
 ===========================  ===========  ========  ================================
 0 to 3 of tile k             4k to 4k+3   clk       2,473, 2,474, 2,473 and 2,474
-Top                          24 and 25    clk       5,992 each
-Top                          26           ring_clk  560
+Top                          24 and 25    clk       5,992 each (mirroring 5,995
+                                                    and 5,996)
+Top                          26           ring_clk  560 (mirroring 563)
 ===========================  ===========  ========  ================================
 
 Each chain ends on a flop that reset clears, so scan_out is known once

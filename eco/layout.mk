@@ -115,3 +115,64 @@ eco-scan-shift: $(ECO_SCAN_DIR)/engine.v $(ECO_SCAN_DIR)/tile.v
 
 # EQUIVALENCE
 include tools/eco_layout_equivalence.mk
+
+# HAND-OFF VIEWS
+# The ECO engine's abstract and one timing view a corner, by the base engine's scripts and
+# settings, each view in a session with that corner alone.
+ECO_VIEW_DIR = $(ECO_LAYOUT_DIR)/views
+ECO_VIEW_ENV = $(ENGINE_ENV) FLOW_STAGE_DIR=$(ECO_LAYOUT_DIR)
+
+$(ECO_LAYOUT_DIR)/abstract.stamp: $(ECO_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(ECO_LAYOUT_DIR)/final.odb flow/engine_abstract.tcl $(ENGINE_OPEN) $(ENGINE_TILE_LEF),$(ECO_VIEW_ENV))
+
+$(ECO_VIEW_DIR)/$(ENGINE).lef: $(ECO_LAYOUT_DIR)/abstract.stamp
+	@echo "ECO engine abstract, log in $(ECO_LAYOUT_DIR)/abstract.log"
+	@env $(ECO_VIEW_ENV) $(call place_and_route,flow/engine_abstract.tcl,$(ECO_LAYOUT_DIR)/abstract.log)
+
+# $(call eco_view,CORNER)
+define eco_view
+$(ECO_LAYOUT_DIR)/view_$(1).stamp: $(ECO_LAYOUT_DIR)/final.odb $(TILE_VIEW_DIR)/$(TILE)_$(1).lib FORCE
+	$$(call stamp_inputs,$(ECO_LAYOUT_DIR)/final.odb flow/timing_view.tcl $(FLOW_COMMON) $(ENGINE_SDC) $$(ENGINE_VIEW_LIBS_$(1)),$$(ECO_VIEW_ENV) $(1))
+
+$(ECO_VIEW_DIR)/$(ENGINE)_$(1).lib: $(ECO_LAYOUT_DIR)/view_$(1).stamp
+	@echo "ECO engine timing view $(1), log in $(ECO_LAYOUT_DIR)/view_$(1).log"
+	@env $$(ECO_VIEW_ENV) FLOW_LIBS="$$(ENGINE_VIEW_LIBS_$(1))" FLOW_VIEW_CORNER=$(1) \
+	  $$(call place_and_route,flow/timing_view.tcl,$(ECO_LAYOUT_DIR)/view_$(1).log)
+endef
+
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call eco_view,$(corner))))
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(TILE_VIEW_CORNERS),$(ECO_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+
+# OWN CHECKS OF THE MIRRORING REVISION
+# The base engine's own checks again, on the ECO engine: scan shift and four-state runs of its
+# netlist, the layout checks and flat timing of its DEF, netlist and parasitics, the floorplan
+# check of its placed DEF, the proof of its netlist, the grant traces of its RTL, and its
+# worst paths beside the base's. The self-tests that read the tile alone run with the base's.
+# Each part runs even when an earlier one fails, and the target fails if any did.
+ECO_CHECK_DIR = $(ECO_LAYOUT_DIR)/checks
+ECO_CHECK_SETTINGS = SCAN_DIR=$(ECO_CHECK_DIR)/scan_shift FOUR_STATE_DIR=$(ECO_CHECK_DIR)/four_state \
+  ENGINE_SIM_NETLIST=$(ECO_LAYOUT_DIR)/final.v OWN_DIR=$(ECO_CHECK_DIR)/own OWN_ENGINE_STAGE=final \
+  LAYOUT_ENGINE_DEF=$(ECO_LAYOUT_DIR)/final.def FLAT_ENGINE_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+  FLAT_ENGINE_SPEF_slow=$(ECO_LAYOUT_DIR)/final.spef FLAT_ENGINE_SPEF_fast=$(ECO_LAYOUT_DIR)/final.spef
+ECO_OWN_CHECKS = eco-test-scan eco-own-layout eco-check-floorplan eco-layout-equivalence eco-grant-trace eco-timing
+
+.PHONY: eco-own-checks eco-test-scan eco-own-layout eco-check-floorplan
+
+eco-test-scan: $(ECO_LAYOUT_DIR)/final.odb
+	@$(MAKE) --no-print-directory -k scan-shift-engine four-state-engine $(ECO_CHECK_SETTINGS)
+
+eco-own-layout: $(ECO_LAYOUT_DIR)/final.odb
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+eco-check-floorplan: $(ECO_LAYOUT_DIR)/placed.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	@env $(CHECK_ENV) CHECK_LEVEL=engine CHECK_DEF=$(ECO_LAYOUT_DIR)/placed.def CHECK_LEFS="$(ENGINE_LEFS)" \
+	  $(CHECK_RUN) > $(ECO_CHECK_DIR)/floorplan_engine.log 2>&1 || { grep -v '^\[' $(ECO_CHECK_DIR)/floorplan_engine.log; exit 1; }
+	@tail -1 $(ECO_CHECK_DIR)/floorplan_engine.log
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -15,7 +15,7 @@ PIN_ORDER = $(PINNED) python3 scripts/pin_order.py
 
 # A new run name rewrites the READMEs.
 $(HANDOFF_DIR)/names.stamp: FORCE
-	$(call stamp_inputs,scripts/handoff.py,$(HANDOFF_TILE_RUN) $(HANDOFF_ENGINE_RUN))
+	$(call stamp_inputs,scripts/handoff.py,$(HANDOFF_TILE_RUN) $(HANDOFF_ENGINE_RUN) $(HANDOFF_ECO_RUN))
 
 # PIN ORDER
 $(TILE_DIR)/pin_order.csv: $(TILE_DIR)/final.odb scripts/pin_order.py
@@ -102,12 +102,37 @@ $(HANDOFF_TILE)/README.rst: $(TILE_DIR)/final.gds $(TILE_VIEW_DIR)/$(TILE).lef $
 
 handoff-tile: $(HANDOFF_TILE)/README.rst
 
-handoff: handoff-base handoff-tile
+handoff: handoff-base handoff-tile handoff-mirroring
 
 # MIRRORING REVISION
-# Its layout is an ECO on the routed base engine, whose make rules and databases this checkout
-# does not hold yet, so its set cannot be built.
-handoff-mirroring:
-	@echo "handoff-mirroring: the mirroring revision has no ECO layout in this checkout (eco/layout.mk," \
-	  "target eco-layout), so its hand-off set is not built"
-	@exit 1
+# The ECO engine's GDS, views, netlist, parasitics, pin table and constraints, as the base's, and
+# the change itself: eco/ and the ECO stage's scripts.
+HANDOFF_MIRRORING = $(HANDOFF_DIR)/mirroring
+HANDOFF_ECO_RUN ?=
+HANDOFF_ECO_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(ECO_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+HANDOFF_ECO_SCRIPTS = $(wildcard flow/eco_*.tcl)
+HANDOFF_ECO_FILES = $(shell git ls-files eco)
+
+$(ECO_LAYOUT_DIR)/pin_order.csv: $(ECO_LAYOUT_DIR)/final.odb scripts/pin_order.py
+	$(PIN_ORDER) $(ECO_LAYOUT_DIR)/final.def --design $(ENGINE) --out $@
+
+$(HANDOFF_MIRRORING)/README.rst: $(ECO_LAYOUT_DIR)/final.gds $(ECO_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_ECO_LIBS) \
+  $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/pin_order.csv $(ENGINE_DIR)/final.odb $(TILE_DIR)/final.odb \
+  $(ENGINE_SDC) $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_ECO_FILES) $(HANDOFF_DIR)/names.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)/eco/flow
+	cp $(ECO_LAYOUT_DIR)/final.gds $(@D)/$(ENGINE).gds
+	cp $(ECO_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_ECO_LIBS) $(@D)/
+	cp $(ECO_LAYOUT_DIR)/final.v $(@D)/$(ENGINE).v
+	cp $(ECO_LAYOUT_DIR)/final.spef $(@D)/$(ENGINE).spef
+	cp $(ECO_LAYOUT_DIR)/pin_order.csv $(@D)/$(ENGINE)_pins.csv
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF) sdc $(ENGINE_SDC) $$mode $(@D)/$(ENGINE)_$$mode.sdc || exit 1; \
+	done
+	cp --parents $(HANDOFF_ECO_FILES) $(@D)/
+	cp $(HANDOFF_ECO_SCRIPTS) $(@D)/eco/flow/
+	$(HANDOFF) readme mirroring $(@D) --engine-database $(ECO_LAYOUT_DIR)/final.odb --engine-run "$(HANDOFF_ECO_RUN)" \
+	  --base-database $(ENGINE_DIR)/final.odb --base-run "$(HANDOFF_ENGINE_RUN)" \
+	  --tile-database $(TILE_DIR)/final.odb --tile-run "$(HANDOFF_TILE_RUN)"
+
+handoff-mirroring: $(HANDOFF_MIRRORING)/README.rst

@@ -65,6 +65,21 @@ FOLDERS = {
         + [(f"wmr_engine_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_engine.sdc")
            for mode in MODES],
     },
+    "mirroring": {
+        "title": "wmr_engine hand-off, mirroring revision",
+        "files": [("wmr_engine.gds", "GDS of the ECO engine, with the tile's GDS merged into its six copies",
+                   "build/eco/layout/final.gds")]
+        + [("wmr_engine.lef", "Abstract of the ECO engine", "build/eco/layout/views/wmr_engine.lef")]
+        + [(f"wmr_engine_{corner}.lib", f"Timing model at the {kit} corner, with the tile's {corner} view inside",
+            f"build/eco/layout/views/wmr_engine_{corner}.lib") for corner, kit in CORNERS]
+        + [("wmr_engine.v", "Netlist of the ECO engine, fill and tap cells included", "build/eco/layout/final.v"),
+           ("wmr_engine.spef", "Parasitics of the ECO engine, for every corner", "build/eco/layout/final.spef"),
+           ("wmr_engine_pins.csv", "Pin order, from the ECO engine's DEF", "build/eco/layout/final.def")]
+        + [(f"wmr_engine_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_engine.sdc")
+           for mode in MODES]
+        + [("eco", "The change's RTL, model and test patches, its tests and make rules, and the ECO "
+                   "stage's layout scripts", "``eco/``, ``flow/eco_*.tcl``")],
+    },
     "tile": {
         "title": "wmr_tile hand-off",
         "files": [("wmr_tile.gds", "GDS of the tile", "build/wmr_tile/final.gds"),
@@ -88,6 +103,16 @@ empty.""", "corners", """\
 The timing models leave out the paths from the reset pins through the ready gates, because the
 timer writes no model arc for a path bound that names an end point. Those bounds hold only as
 the constraints give them.""", "pins"],
+    "mirroring": ["""\
+This revision is the base engine with the shard mirroring change made as an ECO on its routed
+database. The outline, pins, supply pins, reserved M6 bands, clock tree and tiles are the base's,
+so the base's integration holds unchanged. The new logic is the MIRROR register in the top's
+register block, the write path of the top ring node and the pair choice in the dispatcher's credit
+check. With MIRROR clear, the revision behaves as the base cycle for cycle. The tiles are frozen,
+so the tile's own files in ``../tile`` serve this revision too.""", "corners", "pins", """\
+The folder ``eco`` holds what makes the revision from the base checkout: the patches that make
+applies to a copy of the project, the mirroring tests, and the ECO stage's make rules and layout
+scripts."""],
     "tile": ["""\
 The tile is placed six times in the engine and is the same in both revisions. The SRAM macros
 have no GDS in the kit, and their cells in the GDS are empty.""", "corners", "pins"],
@@ -169,6 +194,12 @@ def write_readme(kind, folder, sources):
     rows = [("File", "Content", "Made from", "Size (bytes)", "SHA-256 (first 16)")]
     for name, content, source in layout["files"]:
         path = os.path.join(folder, name)
+        if os.path.isdir(path):
+            files = [os.path.join(root, leaf) for root, _, leaves in os.walk(path) for leaf in leaves]
+            if not files or any(os.path.getsize(file) == 0 for file in files):
+                raise Failed(f"{path} is empty or holds an empty file")
+            rows.append((f"{name}/", content, source, f"{len(files)} files", "-"))
+            continue
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise Failed(f"{path} is missing or empty")
         rows.append((name, content, f"``{source}``", f"{os.path.getsize(path):,}", sha256(path)[:16]))
@@ -213,16 +244,22 @@ def main():
     readme.add_argument("--tile-run", default="")
     readme.add_argument("--engine-database")
     readme.add_argument("--engine-run", default="")
+    readme.add_argument("--base-database")
+    readme.add_argument("--base-run", default="")
     arguments = parser.parse_args()
 
     if arguments.command == "sdc":
         write_mode_sdc(arguments.source, arguments.mode, arguments.target)
         return 0
     sources = []
-    if arguments.kind == "base":
+    if arguments.kind in ("base", "mirroring"):
         if not arguments.engine_database:
-            raise Failed("the base revision needs --engine-database")
+            raise Failed(f"the {arguments.kind} revision needs --engine-database")
         sources.append(("Engine", database(arguments.engine_database, arguments.engine_run)))
+    if arguments.kind == "mirroring":
+        if not arguments.base_database:
+            raise Failed("the mirroring revision needs --base-database")
+        sources.append(("Base engine under the ECO", database(arguments.base_database, arguments.base_run)))
     sources.append(("Tile", database(arguments.tile_database, arguments.tile_run)))
     write_readme(arguments.kind, arguments.folder, sources)
     print(f"{arguments.folder}/README.rst written")
