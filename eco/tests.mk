@@ -17,17 +17,18 @@ ECO_BASE_RTL = $(ENGINE_RTL) $(ECO_TEST_MODELS) $(KIT_CELL_MODELS)
 
 # Runs and seeds
 ECO_TEST_RUNS = rule_table:1 tie:2 redirect:3 lanes:4 disabled:5 far_tiles:6 mirror_register:7 mirror_reset:8 \
-  skewed:9
+  skewed:9 after_accept:10
 ECO_BROKEN_RUNS = rule_table:tie_to_partner rule_table:lanes_counted tie:tie_to_partner redirect:pairs_never_on \
-  lanes:lanes_counted disabled:pairs_always_on far_tiles:far_tiles_paired far_tiles:far_tiles_uncharged
+  lanes:lanes_counted disabled:pairs_always_on far_tiles:far_tiles_paired far_tiles:far_tiles_uncharged \
+  after_accept:one_lane_over
 ECO_IDENTITY_RUNS = workload:1 edges:2 errors:3 stalls:4 loads:5 core_reset:6 ring_reset:7 both_resets:8 \
   reset_ready:10
 ECO_IDENTITY_BREAK = registers:11
 
 # The base revision never redirects and ignores MIRROR writes, so only these runs can pass on it.
-ECO_BASE_PASSES = rule_table tie disabled
+ECO_BASE_PASSES = rule_table tie disabled after_accept
 ECO_BASE_BROKEN_RUNS = rule_table:tie_to_partner rule_table:lanes_counted tie:tie_to_partner \
-  disabled:pairs_always_on
+  disabled:pairs_always_on after_accept:one_lane_over
 
 # $(call eco_bench_run,RTL,TEST,SEED,PLUSARGS,LOG)
 # Sets the shell variable verdict to PASS when the run ends with BENCH PASS and status 0.
@@ -120,4 +121,35 @@ eco-tests-base:
 	  fi; \
 	done; \
 	echo "eco-tests-base: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# MUTANTS OF THE REVISION
+# Sign-off survivors 10 and 96 are each applied to a copy of the revision's RTL by a script.
+# Every run listed against a mutant must pass on the revision and fail one of its own cases on
+# the copy. A failed assertion of the RTL does not count, because the mutant check runs a
+# netlist without them. A run may stop at the case after the first that fails, which then
+# leaves the engine busy. Survivor 106 is the base's 105, which tools/mutant_proofs.mk proves,
+# and the script stops if the revision changes any tile source.
+ECO_MUTANT_DIR = $(ECO_TEST_DIR)/mutants
+ECO_MUTANT_RUNS = 10:after_accept:10 96:redirect:3 96:lanes:4
+
+.PHONY: eco-mutant-tests
+
+eco-mutant-tests: $(ECO_SRC)/patched.stamp
+	@python3 eco/make_mutants.py $(ECO_SRC) $(ECO_MUTANT_DIR)
+	@passed=0; failed=0; \
+	for run in $(ECO_MUTANT_RUNS); do \
+	  mutant=$${run%%:*}; test=$${run#*:}; seed=$${test#*:}; test=$${test%:*}; \
+	  log=$(ECO_MUTANT_DIR)/$$test.log; mutant_log=$(ECO_MUTANT_DIR)/$$mutant/$$test.log; \
+	  $(call eco_bench_run,$(ECO_TEST_RTL),$$test,$$seed,,$$log) > /dev/null; \
+	  revision=$$verdict; \
+	  $(call eco_bench_run,$(subst $(ECO_SRC)/rtl/,$(ECO_MUTANT_DIR)/$$mutant/rtl/,$(ECO_TEST_RTL)),$$test,$$seed,,$$mutant_log) \
+	    > /dev/null; \
+	  if [ $$revision = PASS ] && [ $$verdict = FAIL ] && grep -q "^case .*: FAIL$$" $$mutant_log; then \
+	    outcome=PASS; passed=$$((passed + 1)); else outcome=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "mutant $$mutant, $$test: $$revision on the revision, $$verdict on the mutant, $$outcome (log in $$mutant_log)"; \
+	  grep -m1 "^case .*: FAIL$$" $$mutant_log | sed 's/^/  /'; \
+	  grep -m1 -o "cycle [0-9]*: .*" $$mutant_log | cut -c1-160 | sed 's/^/  /'; \
+	done; \
+	echo "eco-mutant-tests: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -327,3 +327,141 @@ Open points
   first cycle after the tile's rst_n pin rises. The design specification implies that it is
   dropped. This is left for the interface.
 - The run table does not list mutant-proofs-1 yet.
+
+Mirroring revision
+------------------
+
+The whole sign-off run of the mirroring revision (wmr_engine-eco) passed its mutant check with
+three survivors, which its report names as follows.
+
+.. code-block:: text
+
+   10 (all): build/eco/src/rtl/wmr_dispatcher.sv:153: u_dispatcher.kept_at_least[19] stuck at 1 in 'if (charge[tile][amount]) begin', in the logic of u_dispatcher.taken_at_least (Yosys's $mux, pin A, bit 3 of 4)
+   96 (control): build/eco/src/rtl/wmr_dispatcher.sv:105: u_dispatcher.addressed[1] stuck at 0 in 'addressed[2*pair][lane] & odd_ahead[pair]', in the logic of u_dispatcher.lane_route
+   106 (control): build/eco/src/rtl/wmr_context.sv:96: u_tile0.u_hub.g_bank[0].u_arbiter.rst_n stuck at 1 in '!rst_n', in the logic of u_tile0.u_hub.g_context[26].u_context.gate_enable
+
+The check runs only the engine bench, whose runs leave MIRROR clear whenever queries flow, so
+no mirroring path is exercised there. We killed 10 and 96 with the mirroring bench and took 106
+to be the base revision's survivor 105, whose proof already exists.
+
+======  ============================  ==================================================  ======================
+Mutant  Unit                          Effect                                              Outcome
+======  ============================  ==================================================  ======================
+10      u_dispatcher                  After an accepted beat that charges nothing to      killed by the new
+                                      tile 2, the flag "tile 2 has at least 4 free" is    after_accept run
+                                      set whatever the count
+96      u_dispatcher                  With pair 0 enabled and free[1] above free[0], a    killed by the redirect
+                                      lane 1 addressed to tile 0 goes to no tile          and lanes runs
+106     u_tile0 context 26            Reset term of the field clock gate enable stuck     proved equal, as 105
+                                      off
+======  ============================  ==================================================  ======================
+
+We read the site of mutant 10 from the mutated netlist of that run. The stuck bit is
+kept_at_least[2][4], and it enters the 4-bit mux of the amount-0 term, whose other input is
+zero. The dispatcher keeps the "at least n free" flags of the next cycle in registers beside
+the counters, and on an accept they come from taken_at_least. A beat judged in the cycle right
+after an accept therefore reads the mutated flag, and a beat judged after a cycle without an
+accept does not. The held-tile cases of the older runs offer their beat after idle cycles, so
+they do not reach the flag. The lanes run passes on the mutant.
+
+Mutant 96 is seen by the existing cases "redirect full" and "lanes example 3" (free counts 0 and
+4, lanes 0, 0), which were written before the draw.
+
+New run
+~~~~~~~
+
+The after_accept run (seed 10) offers a lead beat directly ahead of the case's beat. The lead
+fits, so the dispatcher accepts it and judges the beat in the next cycle. The expected outcome
+is the interface specification's rule (section Pair choice): the beat is accepted only if every
+tile's lanes are at most its free count after the lead's charge. As in the other runs, a probe
+lane behind the beat must be answered exactly when the beat was accepted, and every lane must
+be answered by the tile that the rule gives it.
+
+==========================  =======  =====================  ===========  ===========  ========
+Case                        MIRROR   Free counts            Lead lanes   Beat lanes   Expected
+==========================  =======  =====================  ===========  ===========  ========
+after accept tile t (0-5)   000      3 at tile t, else 16   t+2 mod 6    t, t, t, t   held
+after accept room           000      4 at tile 2            4            2, 2, 2, 2   accepted
+after accept two lanes      000      1 at tile 2            4            2, 2         held
+after accept same tile      000      5 at tile 2            2, 2         2, 2, 2, 2   held
+after accept pair tie       010      3 at tiles 2 and 3     4            2, 2, 2, 2   held
+==========================  =======  =====================  ===========  ===========  ========
+
+The run takes 22,845 cycles. It passes on the base revision too, so eco-tests-base expects it
+to pass there. A reference rule that allows one lane more than the free count (broken rule
+one_lane_over) fails 9 of the 10 cases on the revision.
+
+Mutated copies
+~~~~~~~~~~~~~~
+
+A script (eco/make_mutants.py) copies the revision's RTL once a mutant and makes the one edit,
+limited to the drawn tile, lane or pair. It stops if an edit no longer matches exactly once.
+``make eco-mutant-tests`` runs each listed run on the revision and on the copy, and passes only
+if the run passes on the revision and at least one of its cases fails on the copy. The failed
+assertions of the RTL do not count, because the mutant check runs a netlist without them. With
+mutant 10 the dispatcher's free-count assertion fired 74 times and a spine queue assertion 70
+times, beside the bench's own failures below.
+
+.. code-block:: text
+
+   mutant 10, after_accept: PASS on the revision, FAIL on the mutant, PASS
+     case after accept tile 2: MIRROR 000, free 16,16,3,16,16,16, lead 4,-,-,-, lanes 2,2,2,2, expected 2,2,2,2 held: FAIL
+     cycle 11718: case after accept tile 2: the beat was accepted, the probe lane for tile 0 behind it was answered
+   mutant 96, redirect: PASS on the revision, FAIL on the mutant, PASS
+     case redirect full: MIRROR 001, free 0,4,16,16,16,16, lanes 0,0,-,-, expected 1,1,-,- accepted: FAIL
+     cycle 12104: query c5ce002db86fb149 got no result
+   mutant 96, lanes: PASS on the revision, FAIL on the mutant, PASS
+     case lanes example 3: MIRROR 001, free 0,4,16,16,16,16, lanes 0,0,-,-, expected 1,1,-,- accepted: FAIL
+     cycle 15080: query c326008bbc0380e7 got no result
+   eco-mutant-tests: 3 passed, 0 failed
+
+The target was also seen to fail as it must. Listed against mutant 10, the lanes run passes on
+the copy, and the target reported "0 passed, 1 failed". On the base sources the script stops at
+the edit of 96, and with one tile source changed it stops at the check of 106.
+
+With mutant 10 the bench also saw a duplicate result, a lost query and a wrong ANSWERED count
+in tile 2, because the queue took four lanes with three free entries. A run stops at the case
+after the first that fails, which then finds the engine busy.
+
+Survivor 106
+~~~~~~~~~~~~
+
+The report line of 106 is that of the base revision's 105, but for the path of the copy. The
+revision changes only the dispatcher, the engine top, the ring node and the top registers, and
+make_mutants.py checks that all 13 tile sources of the revision equal the base files byte for
+byte, so the unit, the edit and the drive that the proof assumes (the hub's arbiter and bank
+pipeline) are the same. We ran ``make mutant-proof-105`` again (eco-mutants-1), with these
+verdicts:
+
+.. code-block:: text
+
+   after_reset: Verdict: EQUIVALENT (exit 0)
+   netlist: Verdict: EQUIVALENT (exit 0)
+   faulty: Verdict: NOT-EQUIVALENT (exit 1)
+
+Results (eco-mutants-1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All runs used three cores.
+
+=====================  ===========================  ===================================
+Target                 Before                       After
+=====================  ===========================  ===================================
+eco-tests              27 passed (eco-rtl-1)        29 passed, 0 failed, 4 min 2 s
+eco-tests-base         not run here                 15 passed, 0 failed, 55 s
+eco-mutant-tests       not present                  3 passed, 0 failed, 42 s
+mutant-proof-105       equal (mutant-proofs-1)      equal, faulty copy differs
+=====================  ===========================  ===================================
+
+Open points
+~~~~~~~~~~~
+
+- The sign-off mutant check was not run again. It runs only the engine bench, so it will still
+  report 10 and 96 as survivors until the mirroring runs are part of that bench, and 106 as
+  before.
+- The mutants were applied to the RTL by our reading of the mutated netlist, not simulated as
+  the netlist that the check mutates.
+- after_accept covers the amount-0 term at level 4 for every tile, level 2 for tile 2 and one
+  amount-2 term. The other pairs of amount and level in taken_at_least are not each aimed at.
+- Mutant 96 sits in one lane of one pair's term. We did not list which other lanes and pairs
+  of the same term the existing cases reach.

@@ -31,6 +31,7 @@ model_lane() {
     run_step mutant_proofs make mutant-proofs RUN_CPUS=4-7 THREADS=4
     run_step eco_grant_trace make eco-grant-trace RUN_CPUS=4-7 THREADS=4
     run_step eco_tests make eco-tests RUN_CPUS=4-7 THREADS=4
+    run_step eco_mutant_tests make eco-mutant-tests RUN_CPUS=4-7 THREADS=4
 }
 
 # LAYOUT LANE
