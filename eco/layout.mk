@@ -176,3 +176,50 @@ eco-own-checks:
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# SELF-TESTS OF THE PATCH CHECK AND THE LANDING GATES
+# A changed gate is absorbed by the patch, which copies the cone of every changed input from the
+# netlist, so the pattern check is given a netlist that leaves one route register of lane 0 to
+# tile 3 unmirrored. The patch still redirects the lane's tile bit, which reaches that register,
+# and only the check at the end can see the difference. The final stage runs again on the routed
+# database with a budget one below the real count, and its gates must read as the real run's.
+ECO_SELFTEST_DIR = $(ECO_LAYOUT_DIR)/selftest
+ECO_SELFTEST_NETLIST = $(ECO_SELFTEST_DIR)/unmirrored/synth.v
+ECO_SELFTEST_BUDGET_BELOW = 1
+
+.PHONY: eco-layout-selftest
+
+$(ECO_SELFTEST_DIR)/unmirrored/synth.v: $(ECO_NETLIST) eco/unmirror_route.py
+	@mkdir -p $(@D)
+	python3 eco/unmirror_route.py $(ECO_NETLIST) $@ --register 'u_dispatcher.route_held[12]' \
+	  --enable 'u_top_registers.mirror_enable[1]'
+
+eco-layout-selftest: $(ECO_SELFTEST_NETLIST) $(ECO_LAYOUT_DIR)/final.odb
+	@rm -rf $(ECO_SELFTEST_DIR)/pattern $(ECO_SELFTEST_DIR)/budget
+	@mkdir -p $(ECO_SELFTEST_DIR)/pattern $(ECO_SELFTEST_DIR)/budget
+	@echo "self-test pattern: patch of $(ECO_SELFTEST_NETLIST), log in $(ECO_SELFTEST_DIR)/pattern/patch.log"
+	@! env $(ECO_LAYOUT_ENV) FLOW_STAGE_DIR=$(ECO_SELFTEST_DIR)/pattern FLOW_ECO_NETLIST=$(ECO_SELFTEST_NETLIST) \
+	  $(call place_and_route,flow/eco_patch.tcl,$(ECO_SELFTEST_DIR)/pattern/patch.log) \
+	  || { echo "self-test pattern: the patch passed"; exit 1; }
+	@message=$$(grep -o 'eco_patch: [0-9]* inputs differ from the ECO netlist after the patch' \
+	  $(ECO_SELFTEST_DIR)/pattern/patch.log | tail -1); \
+	test -n "$$message" || { echo "self-test pattern: no 'inputs differ from the ECO netlist after the patch'"; \
+	  tail -20 $(ECO_SELFTEST_DIR)/pattern/patch.log; exit 1; }; \
+	grep '^eco_patch: .* differs from the ECO netlist after the patch' $(ECO_SELFTEST_DIR)/pattern/patch.log; \
+	echo "self-test pattern: failed as expected, $$message"
+	@gates=$$(grep '^eco final gates: ' $(ECO_LAYOUT_DIR)/final.log); \
+	count=$$(echo "$$gates" | sed -n 's/.*, \([0-9][0-9]*\) cells added or moved$$/\1/p'); \
+	test -n "$$count" || { echo "self-test budget: no count of cells in $(ECO_LAYOUT_DIR)/final.log"; exit 1; }; \
+	budget=$$((count - $(ECO_SELFTEST_BUDGET_BELOW))); \
+	ln -s ../../routed.odb ../../base_cells.txt $(ECO_SELFTEST_DIR)/budget/; \
+	echo "self-test budget: final stage with a budget of $$budget cells, log in $(ECO_SELFTEST_DIR)/budget/final.log"; \
+	! env $(ECO_LAYOUT_ENV) FLOW_STAGE_DIR=$(ECO_SELFTEST_DIR)/budget FLOW_ECO_CELL_BUDGET=$$budget \
+	  $(call place_and_route,flow/eco_final.tcl,$(ECO_SELFTEST_DIR)/budget/final.log) \
+	  || { echo "self-test budget: the final stage passed"; exit 1; }; \
+	grep -qxF "$$gates" $(ECO_SELFTEST_DIR)/budget/final.log \
+	  || { echo "self-test budget: the gates differ from the real run's '$$gates'"; \
+	    tail -20 $(ECO_SELFTEST_DIR)/budget/final.log; exit 1; }; \
+	message=$$(grep -o "more than $$budget cells added or moved" $(ECO_SELFTEST_DIR)/budget/final.log | tail -1); \
+	test -n "$$message" || { echo "self-test budget: no 'more than $$budget cells added or moved'"; \
+	  tail -20 $(ECO_SELFTEST_DIR)/budget/final.log; exit 1; }; \
+	echo "self-test budget: failed as expected, $$message"

@@ -63,7 +63,12 @@ puts [format "eco changes: %d cells added, %d removed, %d resized, %d moved" $ad
     [llength [dict get $changes removed]] [llength [dict get $changes resized]] $moved]
 
 # LANDING GATES
-# The specification allows 250 cells added or moved in the top.
+# The specification allows 250 cells added or moved in the top. The self-test lowers the budget
+# through FLOW_ECO_CELL_BUDGET to see the gate fail.
+set budget 250
+if {[info exists ::env(FLOW_ECO_CELL_BUDGET)]} {
+    set budget $::env(FLOW_ECO_CELL_BUDGET)
+}
 set report [open [report_file eco_final_drc.rpt]]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
@@ -71,6 +76,6 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco final gates: %d router markers, worst setup %.1f ps, worst hold %.1f ps, %d cells added or moved" \
     $markers $setup $hold [expr {$added + $moved}]]
-if {$markers > 0 || $setup < 0 || $hold < 0 || $added + $moved > 250} {
-    error "the ECO engine has router markers, negative slack or more than 250 cells added or moved"
+if {$markers > 0 || $setup < 0 || $hold < 0 || $added + $moved > $budget} {
+    error "the ECO engine has router markers, negative slack or more than $budget cells added or moved"
 }

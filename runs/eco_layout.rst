@@ -90,4 +90,20 @@ eco-own-1) then passed on it:
 - grant traces with MIRROR 0, 0, 7 and 5 (no mismatching cycle; 10,439 and 6,914 lanes
   redirected with mirroring on), and the broken model and broken dispatcher each failing.
 
-Not done: a self-test of the stage's pattern check and of its cell budget gate.
+``make eco-layout-selftest`` (run eco-selftest-1, on the layouts of eco-layout-2, four threads)
+sees both gates fail on bad input. By our reading of the patch script, a swapped gate would not
+reach the pattern check, because the patch copies the netlist's cone into every changed input
+whose trial differs (no such run was made). The bad netlist therefore keeps ``u_dispatcher.route_held[12]`` (lane 0 to tile 3) unmirrored, with ``mirror_enable[1]``
+held off in its cone alone. The patch still redirects lane 0's tile bit, which reaches that
+register. The final stage then runs again on the routed database in a folder of its own, with
+the budget one below the real count, and its gates read as the real run's::
+
+    eco_patch: u_dispatcher.route_held\[12\]$_DFF_P_/D differs from the ECO netlist after the patch
+    self-test pattern: failed as expected, eco_patch: 1 inputs differ from the ECO netlist after the patch
+    self-test budget: failed as expected, more than 129 cells added or moved
+
+Given the real netlist, or the real count as the budget, the target stopped with "the patch
+passed" or "the final stage passed". The final stage with the budget taken from
+``FLOW_ECO_CELL_BUDGET`` (250 when unset) wrote the same netlist, DEF, parasitics and change list
+as before. The marker and slack terms share the gate's line, but neither was driven past its
+limit.
