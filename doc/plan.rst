@@ -757,7 +757,11 @@ that the loop can take (see Dispatcher and spine queues). The comparison
 of two counters does not depend on the head beat, so it is formed beside
 the lane decode. In synthesis it adds 79 cells to the dispatcher, and the
 worst slack of the loop falls by about 2 ps (make eco-cells, run
-eco-trial-1).
+eco-trial-1). On the routed engine the loop lost 86.5 ps and kept
++29.2 ps (runs eco-layout-1 and eco-layout-2), which is more than the
+40 to 80 ps allowed. To stay within the 250 cells, the layout patch feeds
+the redirected tile bit into the base's credit check, so the comparison
+lies in series with the check rather than beside the lane decode.
 
 The cost is that a beat can be held that the base revision would accept,
 when it has lanes for both tiles of an enabled pair, or lanes for tile 1
