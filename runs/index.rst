@@ -320,3 +320,53 @@ cell area, without taps and macros.
      - 0 (router)
      - n/a
      - :doc:`eco_layout`
+   * - eco-layout-2
+     - wmr_engine, mirroring
+     - GDS: ECO on engine-6 itself, same figures as eco-layout-1 (130 added, 0 moved; credit loop +29.2 ps)
+     - +22.5
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0 (router)
+     - 8,184 top
+     - :doc:`eco_layout`
+   * - eco-own-1
+     - wmr_engine, mirroring
+     - own checks of eco-layout-2 (make eco-own-checks): scan shift, four-state, layout checks, flat timing, floorplan, equivalence, grant traces, worst paths, all passed
+     - +22.5 flat
+     - 0
+     - +6.8 flat at FF
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco_layout`
+   * - eco-mutants-1
+     - wmr_engine, mirroring
+     - survivors 10 and 96 killed by the mirroring testbench (run after_accept, runs redirect and lanes); 106 is the base's 105, already proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`
+   * - eco-selftest-1
+     - wmr_engine, mirroring
+     - ECO stage's pattern check and cell budget gate each fail on a bad input (make eco-layout-selftest)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco_layout`
+   * - signoff-4
+     - wmr_engine, mirroring
+     - whole sign-off run of eco-layout-2: every check passed but the record, which had no row for the revision
+     - +39.0
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0 (deck, 432 of 2,160 windows)
+     - 8,184 top
+     - :doc:`signoff`

@@ -160,3 +160,29 @@ outputs known after reset), the model check and grant traces (185,526 and 185,62
 the broken model failing), equivalence of both finished netlists with the RTL, and the
 floorplan check with its self-test. The make target itself exited with an error because of the
 self-test, so a single ``make signoff`` in which every own script passes is still to be run.
+
+Mirroring revision, first whole run (signoff-4)
+-----------------------------------------------
+
+The ECO of run eco-layout-2 was judged by one whole run of ``signoff/wmr_engine_eco.toml``
+(eight cores) in the clean clone of signoff-3, beside the base's and the tile's reports of that
+run. Every check passed except the record, because ``runs/signoff.csv`` had no row for the
+revision yet::
+
+    PASS  frozen       6 of 6 items passed, 480 s
+            note: clock_tree: frozen.except allows 10 changes
+    PASS  drc          3 of 3 items passed, 7914 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for wmr_engine-eco: run once with --record, and commit it
+    SIGNOFF FAIL wmr_engine-eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+Its figures were those of the base, apart from the change: setup +39.0 ps at SS, hold +4.2 ps at
+FF, port skew 12.5 ps, 596.0 mW, static drop 0.49% and 0.41%, 47,344 placed cells in the top,
+130 cells added and 0 moved, 3 removed, 55 resized and 276 nets routed again. The mutant check
+caught 29 of 30 and 18 of 20. Survivors 10 and 96 lie in the new credit check and lane routing,
+and the mirroring testbench now kills both (``make eco-mutant-tests``). Survivor 106 is the
+base's 105, which ``make mutant-proofs`` proves (``runs/mutants.rst``). The sign-off bench of the
+revision is the base's engine bench on the patched RTL, so its mutant check does not run the
+mirroring directed runs, and a new run still lists 10 and 96.
