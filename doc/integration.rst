@@ -398,13 +398,12 @@ as a beat for a full queue does. While both tiles of a pair take a load,
 that wait lasts for the whole load, so software should not send such
 beats then.
 
-Not yet delivered
-=================
+Status
+======
 
-Both levels of the base revision are signed off (run signoff-3). The
-following are still missing:
-
-- the mirroring revision's ECO layout, and with it its hand-off set
-  (GDS, views, netlist, parasitics and SDC, with the ECO script and
-  its patches). ``make handoff-mirroring`` fails with a message until the
-  ECO layout exists.
+Both revisions and the tile are signed off in release 1.0 (runs
+signoff-5 and signoff-5b, commit 53bf2ff), and ``make handoff`` built
+all three folders in the clean clone of those runs. The engine-level
+proof that the mirroring revision with MIRROR clear equals the base gave
+no answer, so a port-by-port comparison over the bench's runs stands in
+for it (``make eco-tests``).

@@ -370,3 +370,53 @@ cell area, without taps and macros.
      - 0 (deck, 432 of 2,160 windows)
      - 8,184 top
      - :doc:`signoff`
+   * - eco-rtl-2
+     - wmr_engine, mirroring
+     - make eco-tests at commit a9c9f22: 29 passed, with after_accept; skewed workload 2.195 results a cycle with mirroring off, 3.990 on
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco/tests.mk``
+   * - tile-7, engine-7, eco-layout-3
+     - all
+     - GDS, clean build inside signoff-5 at 53bf2ff; the same layouts as tile-6, engine-6 and eco-layout-2
+     - +34.1 tile, +39.1 engine, +22.5 ECO (flow)
+     - 0
+     - +9.3, +4.0, +5.9
+     - 0
+     - 0 (router)
+     - 7,970 tile, 8,170 top, 8,184 ECO top
+     - :doc:`signoff`
+   * - signoff-5
+     - all
+     - one make signoff in a clean clone at 53bf2ff: SIGNOFF PASS wmr_tile and wmr_engine-eco and every own check of both revisions; the base engine's run was ended by the out-of-memory killer, so the call failed
+     - +34.1 tile, +39.0 ECO
+     - 0
+     - +9.3 tile, +4.2 ECO at FF
+     - 0
+     - 0 (deck, 432 of 2,160 windows)
+     - 7,970 tile, 8,184 ECO top
+     - :doc:`signoff`
+   * - signoff-5b
+     - wmr_engine
+     - the base engine's run of signoff-5 repeated alone in the same clone on the same build: SIGNOFF PASS, 29 passed
+     - +39.1
+     - 0
+     - +4.3 at FF
+     - 0
+     - 0 (deck, 432 of 2,160 windows)
+     - 8,170 top
+     - :doc:`signoff`
+   * - release-1
+     - wmr_tile
+     - signoff run --release on tile-6 (the same layout as tile-7): SIGNOFF PASS, 28 passed, record compared
+     - +34.1
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0 (deck)
+     - 7,970
+     - :doc:`signoff`

@@ -186,3 +186,75 @@ and the mirroring testbench now kills both (``make eco-mutant-tests``). Survivor
 base's 105, which ``make mutant-proofs`` proves (``runs/mutants.rst``). The sign-off bench of the
 revision is the base's engine bench on the patched RTL, so its mutant check does not run the
 mirroring directed runs, and a new run still lists 10 and 96.
+
+Release runs (signoff-5)
+------------------------
+
+One ``make signoff RUN_CPUS=8-14 THREADS=7 SIGNOFF_CORES=10 SIGNOFF_PAIR_CORES=7
+SIGNOFF_FLAGS=--record`` was run in a clean clone at commit 53bf2ff, beside the project's own
+checkout, so that the lock check compared the limits. It built the tile (tile-7), the base
+engine (engine-7) and the mirroring ECO (eco-layout-3) from nothing in 15 minutes, each the same
+layout as tile-6, engine-6 and eco-layout-2, then ran the sign-off command on the tile and on
+both engine revisions side by side, and then every own check on both revisions::
+
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wmr_engine-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The base engine's run in that call stopped four minutes in, after its equivalence group, with no
+verdict. The kernel's out-of-memory killer had ended it at 17:57, when two further sign-off runs
+and a DRC run were sharing the machine's 47 GB::
+
+    Out of memory: Killed process 9193 (python3) total-vm:12254476kB, anon-rss:7845844kB
+
+The call therefore failed (``make: *** [Makefile:60: signoff] Error 1``) although every own
+check in it passed. The base engine's run was repeated alone with the same command in the same
+clone on the same build (signoff-5b)::
+
+    SIGNOFF PASS wmr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks that passed within the call are these. For the base: scan shift through every
+chain of both netlists, the four-state runs (8 and 32 control outputs), the layout checks
+(15 passed), flat timing (18 passed, worst setup +29.3 ps at SS, hold +4.0 ps at SS and +6.9 ps
+at FF), the model check and grant traces, equivalence of both finished netlists, and the
+floorplan check. For the mirroring revision (``make eco-own-checks``): scan shift through all 27
+chains and the four-state run, the layout checks, flat timing (worst setup +22.5 ps, hold
++6.8 ps at FF), the floorplan check of the placed ECO (25 passed), equivalence of its finished
+netlist with the patched RTL, the grant traces with MIRROR 0, 0, 7 and 5 and both broken
+references failing, and the worst paths, where the credit loop reads +115.7 ps on the base and
++29.2 ps on the ECO.
+
+==========================================  =================  =================  =================
+Figure                                      wmr_tile           wmr_engine         wmr_engine-eco
+==========================================  =================  =================  =================
+Setup slack at SS, func                     +34.1 ps           +39.1 ps           +39.0 ps
+Hold slack at FF, every mode                +9.3 ps            +4.3 ps            +4.2 ps
+Port registers about the mean arrival       15.1 ps            12.4 ps            12.5 ps
+Workload power                              94.03 mW           596.0 mW           596.0 mW
+Static drop, VDD and VSS                    1.06%, 1.05%       0.49%, 0.41%       0.49%, 0.41%
+Placed cells                                51,610             47,217 (top)       47,344 (top)
+ECO cells added, moved, removed, resized    n/a                n/a                130, 0, 3, 55
+DRC markers judged                          0                  0                  0
+Lines, branches                             100%, 100%         100%, 100%         100%, 100%
+Mutants caught, control mutants             100%, 95%          100%, 95%          97%, 90%
+==========================================  =================  =================  =================
+
+The mirroring revision's survivors are 10 and 96, in the new credit check and lane routing,
+which the mirroring testbench kills (``make eco-mutant-tests``), and 106, the base's 105, which
+``make mutant-proofs`` proves. Its rows in ``runs/signoff.csv`` come from this run.
+
+Release bars
+------------
+
+``signoff run --release`` was run on wmr_tile once (release-1, in the clean clone of
+signoff-3 with the tile of tile-6, which tile-7 repeats)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A release run of wmr_engine was started beside it and stopped by hand after 33 minutes, to free
+memory for the runs of signoff-5. A release run of wmr_engine-eco could not start before
+signoff-5, since a release compares the figures with the record and the revision had no row::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Neither engine revision has had a release run.
