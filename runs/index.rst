@@ -420,3 +420,13 @@ cell area, without taps and macros.
      - 0 (deck)
      - 7,970
      - :doc:`signoff`
+   * - release-2
+     - wmr_engine, mirroring
+     - signoff run --release in the clean clone of signoff-5: 22 groups passed, stopped by hand in DRC (30 of 432 windows); no verdict
+     - +39.0
+     - 0
+     - +4.2 at FF
+     - 0
+     - not finished
+     - 8,184 top
+     - :doc:`signoff`

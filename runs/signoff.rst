@@ -257,4 +257,9 @@ signoff-5, since a release compares the figures with the record and the revision
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-Neither engine revision has had a release run.
+Once signoff-5 had written the mirroring revision's rows, its release run was started in the
+clean clone of signoff-5 on six cores (release-2). It passed lock, size, structure, design,
+equiv, placement, frozen, rtl, grid, bench, crossings, macros, coverage, parasitics,
+electrical, corners, slack, power, routing, ir, lvs and gatesim, and was stopped by hand in its
+DRC, at 30 of 432 windows, because it could not finish before the end of the working session.
+Neither engine revision has a release verdict.
