@@ -267,8 +267,9 @@ Shard mirroring revision
      - low
      - The claim left the interface specification. The design
        specification gives the synthesis figures.
-     - make eco-cells (run eco-trial-1). The loop with the change placed
-       and routed is not yet measured.
+     - make eco-cells (run eco-trial-1), and the worst paths of the routed
+       revision (eco-layout-3 in signoff-5), where the credit loop keeps
+       +29.2 ps at SS against +115.7 ps on the base.
    * - 21
      - Equality with the base was claimed at every engine port, but the
        new flops lengthen the top's scan chains, so scan_out differs in
