@@ -21,7 +21,8 @@ the levels passes in every mode at SS and FF (engine-6), and the engine's
 clock, slack and IR-drop checks pass in its whole sign-off run (signoff-3),
 with each tile's full power on its pins. The mirroring cases are checked on
 the patched copy by make eco-tests, eco-model-check, eco-grant-trace and
-eco-bench, which pass there (run eco-rtl-1 in the run table). Where no run checks a case, or
+eco-bench, which pass there (run eco-rtl-1 in the run table, and for the
+eco-tests runs named in rows 14 to 22, run eco-rtl-3). Where no run checks a case, or
 checks only part of it, the last column says so.
 
 .. list-table::
@@ -197,9 +198,17 @@ Shard mirroring revision
        loop's timing (case 13). The specification states the two cases in
        which a beat is held where the base accepts it, and that the hold
        lasts until credits return.
-     - eco-tests run lanes (lanes on both tiles of a pair). No test holds
-       a beat with lanes for tile 1 beside lanes for tiles 6 and 7, or
-       holds one through a reload.
+     - eco-tests runs lanes (lanes on both tiles of a pair),
+       held_far_tiles and held_reload. held_far_tiles holds the first
+       beat on counts 2 and 1, and the beat must be accepted on tile 0 in
+       the cycle in which the first credits count after the release.
+       held_reload holds the second beat through a four-packet reload of
+       both tiles, and every query for the pair is answered from the new
+       image. Its TLAST beats wait for all loader credits, so each next
+       header follows at once. At the loader's own pacing the cycle
+       rules let admission resume between packets, so the waiting
+       queries get UNLOADED and the counts are not frozen. A reload at
+       that pacing is not a listed run.
    * - 15
      - Tiles 0 and 1 hold shard A with bit 0 set, and a query for tile 0
        waits in tile 1's queue. Software clears the bit, gets OK and
@@ -211,7 +220,13 @@ Shard mirroring revision
        query for the pair sent before the write's response, and only then
        sends a header. The specification states that answers during a
        reload of both tiles are unordered across the pair.
-     - No test.
+     - eco-tests run pair_reload. Queries for tile 0 that wait in tile
+       1's queue at the clear are answered by tile 1 before the first
+       header, tile 0 answers from shard A while tile 1 alone takes shard
+       B, each tile then answers from its own shard, and both answer from
+       B once the bit is set again. No query for tile 1 is sent during
+       its own load, and no test sends a header before the results are
+       in or checks the unordered answers of a reload of both tiles.
    * - 16
      - With tile 0 loaded and bit 0 set, tile 1 takes an image of four
        packets. Between two packets, free counts of 4 and 6 send a query
@@ -222,8 +237,13 @@ Shard mirroring revision
        the case as a software error.
      - eco-tests runs tie, redirect and lanes hold tiles inside a
        one-packet load with their pair enabled, and no held tile may
-       answer before its release. No test sends a query between two
-       packets of an image.
+       answer before its release. eco-tests run between_packets sends
+       queries for tile 0 to tile 1 before the first of its four
+       packets, between every two and after the last, with tile 0 held
+       at four free entries. The first must be answered from the old
+       image, those between packets with UNLOADED and the last from the
+       new image. A query admitted in the cycle in which a header is
+       taken is not tested.
    * - 17
      - The tile that answers depends on free[t], but the interface
        specification gave neither its reset value nor the cycle in which
@@ -247,8 +267,14 @@ Shard mirroring revision
        so a read after ring_in_ready rises again is final. The node's held
        data are not reset, and the core side ends the access within that
        time (design specification, section Resets).
-     - No test resets the ring inside a MIRROR write. eco-tests run
-       mirror_reset checks a completed write across a ring reset.
+     - eco-tests run mirror_write_reset resets the ring at its minimum
+       length in each of the twelve ring_clk cycles after the write is
+       taken, at a random point in the cycle. MIRROR must then read the
+       old or the written value, and the written value where the
+       response came first. A second read must agree, and the next two
+       beats must be routed by it. eco-tests run mirror_reset checks a completed write
+       across a ring reset. A ring reset together with a core reset
+       inside the write is not tested.
    * - 19
      - Tile 0's queue is full while it loads and tile 1's free count is 8.
        A beat for tile 0 taken before a write of 1 to MIRROR is accepted
@@ -257,9 +283,13 @@ Shard mirroring revision
      - One rule: a beat follows the bits of the cycle in which it is
        accepted, so a beat taken before the response can be routed by
        either value.
-     - eco-model-check example D (the model's rule), eco-tests run
-       skewed (six writes under traffic, every query answered once). No
-       test holds a beat across a MIRROR write.
+     - eco-model-check example D (the model's rule), eco-tests runs
+       skewed (six writes under traffic, every query answered once) and
+       held_mirror_write. That run holds a beat on held tiles across
+       writes that enable and disable pair 0. It must be accepted between
+       the write's request at ring_in and its response, on the tiles that
+       the new bits give. A beat taken during the write that is not held
+       is checked only in skewed.
    * - 20
      - The specification claimed that the comparison adds one gate to the
        credit loop, with no path or figure, although it compares two loop
@@ -288,8 +318,12 @@ Shard mirroring revision
        charged.
      - low
      - Reworded, with the changed base rows restated for bit 0 set.
-     - eco-tests runs mirror_reset and far_tiles. No test checks the
-       result order of one answering tile.
+     - eco-tests runs mirror_reset, far_tiles and answer_order. In
+       answer_order, with pair 0 enabled, tile 1 answers twelve queries
+       for tiles 0 and 1 and tile 0 twenty-two of its own, and each
+       tile's results must leave in the order that the cycle rules give
+       its result port. The order is predicted only for tiles whose
+       pointers are still at their reset values.
    * - 23
      - ID is the same in both revisions and MIRROR reads zero until it is
        written, so software can tell the revisions apart only by a write

@@ -17,10 +17,15 @@ ECO_BASE_RTL = $(ENGINE_RTL) $(ECO_TEST_MODELS) $(KIT_CELL_MODELS)
 
 # Runs and seeds
 ECO_TEST_RUNS = rule_table:1 tie:2 redirect:3 lanes:4 disabled:5 far_tiles:6 mirror_register:7 mirror_reset:8 \
-  skewed:9 after_accept:10
+  skewed:9 after_accept:10 held_far_tiles:11 held_reload:12 between_packets:13 mirror_write_reset:14 \
+  held_mirror_write:15 answer_order:16 pair_reload:17
 ECO_BROKEN_RUNS = rule_table:tie_to_partner rule_table:lanes_counted tie:tie_to_partner redirect:pairs_never_on \
   lanes:lanes_counted disabled:pairs_always_on far_tiles:far_tiles_paired far_tiles:far_tiles_uncharged \
-  after_accept:one_lane_over
+  after_accept:one_lane_over held_far_tiles:far_tiles_apart held_far_tiles:credit_early held_reload:lanes_counted \
+  held_reload:reload_answers_old held_reload:credit_early between_packets:loaded_between_packets \
+  between_packets:reload_answers_old mirror_write_reset:ring_reset_clears_mirror mirror_write_reset:pairs_never_on \
+  held_mirror_write:held_beat_keeps_bits held_mirror_write:write_at_response answer_order:order_by_admission \
+  pair_reload:clear_reroutes_queue pair_reload:reload_answers_old
 ECO_IDENTITY_RUNS = workload:1 edges:2 errors:3 stalls:4 loads:5 core_reset:6 ring_reset:7 both_resets:8 \
   reset_ready:10
 ECO_IDENTITY_BREAK = registers:11

@@ -410,6 +410,16 @@ cell area, without taps and macros.
      - 0 (deck, 432 of 2,160 windows)
      - 8,170 top
      - :doc:`signoff`
+   * - eco-rtl-3
+     - wmr_engine, mirroring
+     - make eco-tests with seven directed runs for review rows 14, 15, 16, 18, 19 and 22, and a wrong reference rule for each new check: 50 passed, 0 failed; skewed workload 2.195 and 3.990 results a cycle as before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco/tests.mk``
    * - release-1
      - wmr_tile
      - signoff run --release on tile-6 (the same layout as tile-7): SIGNOFF PASS, 28 passed, record compared
