@@ -401,9 +401,10 @@ beats then.
 Status
 ======
 
-Both revisions and the tile are signed off in release 1.0 (runs
-signoff-5 and signoff-5b, commit 53bf2ff), and ``make handoff`` built
-all three folders in the clean clone of those runs. The engine-level
+Both revisions and the tile are signed off in release 1.0, built from
+commit 941d8c1. One ``make signoff`` with release runs passed in full in
+a clean clone at that commit (run signoff-6), and ``make handoff`` built
+all three folders in the same clone (run handoff-1). The engine-level
 proof that the mirroring revision with MIRROR clear equals the base gave
 no answer, so a port-by-port comparison over the bench's runs stands in
 for it (``make eco-tests``).

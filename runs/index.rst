@@ -440,3 +440,33 @@ cell area, without taps and macros.
      - not finished
      - 8,184 top
      - :doc:`signoff`
+   * - tile-8, engine-8, eco-layout-4
+     - all
+     - GDS, clean build inside signoff-6 at 941d8c1 in 7 minutes; the same layouts as tile-7, engine-7 and eco-layout-3 (every sign-off figure agrees with the record)
+     - +34.1 tile, +39.1 engine, +39.0 ECO (sign-off)
+     - 0
+     - +9.3, +4.3, +4.2 at FF (sign-off)
+     - 0
+     - 0 (deck, 65 of 324 and 432 of 2,160 windows)
+     - 7,970 tile, 8,170 top, 8,184 ECO top
+     - :doc:`signoff`
+   * - signoff-6
+     - all
+     - one make signoff with SIGNOFF_FLAGS=--release in a clean clone at 941d8c1, status 0 in 1 h 44 min: SIGNOFF PASS wmr_tile (29 passed), wmr_engine (30) and wmr_engine-eco (31), record compared on all three, and every own check of both revisions passed
+     - +34.1 tile, +39.1 engine, +39.0 ECO
+     - 0
+     - +9.3 tile, +4.3 engine, +4.2 ECO at FF
+     - 0
+     - 0 (deck)
+     - 7,970 tile, 8,170 top, 8,184 ECO top
+     - :doc:`signoff`
+   * - handoff-1
+     - all
+     - make handoff in the clean clone of signoff-6 at 941d8c1: the base, mirroring and tile sets written, status 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/integration.rst``

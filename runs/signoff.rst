@@ -245,21 +245,58 @@ which the mirroring testbench kills (``make eco-mutant-tests``), and 106, the ba
 Release bars
 ------------
 
-``signoff run --release`` was run on wmr_tile once (release-1, in the clean clone of
+``signoff run --release`` was first run on wmr_tile alone (release-1, in the clean clone of
 signoff-3 with the tile of tile-6, which tile-7 repeats)::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS wmr_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 A release run of wmr_engine was started beside it and stopped by hand after 33 minutes, to free
-memory for the runs of signoff-5. A release run of wmr_engine-eco could not start before
-signoff-5, since a release compares the figures with the record and the revision had no row::
+memory for the runs of signoff-5. The mirroring revision's release run (release-2) could only
+start once signoff-5 had written its record rows, passed 22 groups and was stopped by hand in
+its DRC, at 30 of 432 windows, because it could not finish before the end of the working
+session. Neither of these two gave a verdict. Run signoff-6 below replaces both.
 
-    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+Release run in one call (signoff-6)
+-----------------------------------
 
-Once signoff-5 had written the mirroring revision's rows, its release run was started in the
-clean clone of signoff-5 on six cores (release-2). It passed lock, size, structure, design,
-equiv, placement, frozen, rtl, grid, bench, crossings, macros, coverage, parasitics,
-electrical, corners, slack, power, routing, ir, lvs and gatesim, and was stopped by hand in its
-DRC, at 30 of 432 windows, because it could not finish before the end of the working session.
-Neither engine revision has a release verdict.
+One ``make signoff RUN_CPUS=0-14 THREADS=7 SIGNOFF_CORES=14 SIGNOFF_PAIR_CORES=7
+SIGNOFF_FLAGS=--release`` was run in a clean clone at commit 941d8c1, beside the project's own
+checkout, with a new build folder and nothing else heavy on the machine. Every sign-off run in
+it was a release run, so the record was compared on all three and nothing could stay open. It
+built the tile, the base engine and the mirroring ECO from nothing in 7 minutes (tile-8,
+engine-8 and eco-layout-4, the same layouts as tile-7, engine-7 and eco-layout-3, since every
+figure agrees with the record), ran the tile's sign-off in 18 minutes, both engine revisions
+side by side in 69 minutes, and then every own check on both revisions in 11 minutes. The call
+started at 22:25 and ended with status 0 at 00:09::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4017 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wmr_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 307 s
+    PASS  drc          3 of 3 items passed, 4116 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wmr_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lowest free memory seen during the pair was 5.0 GB of 47 GB. The deck ran on 65 of the
+tile's 324 windows and on 432 of the engine's 2,160 windows, and the markers in rules that stock
+blocks break too (12 rules in the tile, 17 in the engine) were not judged, as in every earlier
+run. The own checks in the same call printed, among others::
+
+    scan shift passed: 6144 shifts, pause of 50 cycles, flush compared
+    scan shift passed: 16384 shifts, pause of 50 cycles, flush compared
+    four-state check passed: 32 control outputs known in each of 4500 cycles after reset
+    own layout checks: PASS
+    flat timing: PASS
+    loop credit max slack 115.7 ps over 54 registers
+    loop credit max slack 29.2 ps over 54 registers
+
+The equivalence tool proved the tile's and the engine's finished netlists and the mirroring
+revision's finished netlist equal to their RTL. The grant traces ran without a mismatch on both revisions (185,526 and 185,622 checks on the
+base, four runs of about 225,200 on the mirroring revision with MIRROR 0, 0, 7 and 5), and each
+broken reference failed as it must. The floorplan check passed 39 items on the tile and 25 on
+the engine, and failed on the turned macro. Every figure equals that of signoff-5 and
+signoff-5b (the table above), and the mirroring revision's mutant check again lists survivors
+10 and 96, which only the mirroring testbench kills, and 106.
