@@ -442,7 +442,7 @@ cell area, without taps and macros.
      - :doc:`signoff`
    * - tile-8, engine-8, eco-layout-4
      - all
-     - GDS, clean build inside signoff-6 at 941d8c1 in 7 minutes; the same layouts as tile-7, engine-7 and eco-layout-3 (every sign-off figure agrees with the record)
+     - GDS, clean build inside signoff-6 at 941d8c1 in 7 minutes; every sign-off figure equals that of tile-7, engine-7 and eco-layout-3 in the record
      - +34.1 tile, +39.1 engine, +39.0 ECO (sign-off)
      - 0
      - +9.3, +4.3, +4.2 at FF (sign-off)

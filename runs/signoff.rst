@@ -265,8 +265,8 @@ SIGNOFF_FLAGS=--release`` was run in a clean clone at commit 941d8c1, beside the
 checkout, with a new build folder and nothing else heavy on the machine. Every sign-off run in
 it was a release run, so the record was compared on all three and nothing could stay open. It
 built the tile, the base engine and the mirroring ECO from nothing in 7 minutes (tile-8,
-engine-8 and eco-layout-4, the same layouts as tile-7, engine-7 and eco-layout-3, since every
-figure agrees with the record), ran the tile's sign-off in 18 minutes, both engine revisions
+engine-8 and eco-layout-4, whose sign-off figures all equal those of tile-7, engine-7 and
+eco-layout-3 in the record), ran the tile's sign-off in 18 minutes, both engine revisions
 side by side in 69 minutes, and then every own check on both revisions in 11 minutes. The call
 started at 22:25 and ended with status 0 at 00:09::
 
