@@ -38,7 +38,7 @@ $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.stamp
 # LAYOUT STAGES
 # $(call engine_stage,STAGE,INPUT,RESULT)
 define engine_stage
-$(ENGINE_DIR)/$(1).stamp: $(2) $(ENGINE_TILE_LEF) FORCE
+$(ENGINE_DIR)/$(1).stamp: $(2) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB) FORCE
 	$$(call stamp_inputs,$(2) flow/engine_$(1).tcl $(ENGINE_OPEN) $(ENGINE_SDC) $(ENGINE_TILE_LEF) $(ENGINE_LIBS),$$(ENGINE_ENV))
 
 $(3): $(ENGINE_DIR)/$(1).stamp
@@ -96,7 +96,7 @@ ENGINE_CLOCKED_ENV = $(ENGINE_ENV) FLOW_FAST_LIBS="$(ENGINE_FAST_LIBS)" SDC_CORN
 
 # $(call engine_clocked_stage,STAGE,INPUT,RESULT)
 define engine_clocked_stage
-$(ENGINE_DIR)/$(1).stamp: $(2) $(ENGINE_TILE_LEF) FORCE
+$(ENGINE_DIR)/$(1).stamp: $(2) $(ENGINE_TILE_LEF) $(ENGINE_TILE_FAST_LIB) FORCE
 	$$(call stamp_inputs,$(2) flow/engine_$(1).tcl $(ENGINE_OPEN) $(FLOW_CORNERS) $(ENGINE_SDC) $(ENGINE_TILE_LEF) $(ENGINE_LIBS) $(ENGINE_FAST_LIBS),$$(ENGINE_CLOCKED_ENV))
 
 $(3): $(ENGINE_DIR)/$(1).stamp
