@@ -28,10 +28,10 @@ databases that they come from and the commit of the checkout.
 Folder      Files
 ==========  ==============================================================
 base        Engine GDS with the tile merged into its six copies, abstract,
-            Liberty at SS, TT and FF, netlist, SPEF, pin table, and SDC
-            for the func, shift and capture modes
+            Liberty at SS, TT and FF, netlist, SPEF, pin table, and plain
+            SDC for the func, shift and capture modes at each corner
 tile        Tile GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF,
-            pin table, and SDC for the three modes
+            pin table, and plain SDC for the three modes at each corner
 mirroring   The same files for the ECO engine, and in ``eco/`` the
             change's patches, tests and make rules with the ECO stage's
             layout scripts
@@ -50,15 +50,32 @@ from the reset pins through the ready gates, because the timer writes no
 model arc for a path bound that names an end point. Those bounds hold only
 as the constraints give them.
 
-Each level's constraints are one file that takes its mode from the
-environment variable SIGNOFF_MODE. The hand-off SDC of a mode is that
-file with the mode set in its place and nothing else changed. The port
-budgets in it count from the mean clock arrival at the port registers,
-which the SDC measures in the timing session with procedures from the
-sign-off installation. It must therefore be read into a session of the
-routed layout with its parasitics, after the Tcl variable clock_tree_built
-is set to 1, so that the clocks are propagated. In a session with several
-corners, SDC_CORNER names the corner that the reset bounds count from.
+Constraints
+-----------
+
+Each folder holds plain SDC for every mode (func, shift and capture) at every corner (slow,
+typical and fast), named after the level, the mode and the corner, for example
+``wmr_engine_func_slow.sdc``. A file holds plain commands only: the clocks, their uncertainty,
+the derates, the mode's case analysis, the port drivers and loads, every port delay, the reset
+and crossing bounds as numbers, and each exception with the comment that gives its reason. It
+sources nothing and reads no variable, so any timer that reads SDC can use it.
+
+The files are written by ``scripts/plain_sdc.py`` from a timing session of the routed layout at
+that corner alone, which reads the project's constraints as sign-off reads them and records
+every constraint as the session resolved it. The port budgets count from the clock pin of one
+named register, the one whose latency was nearest the mean of its clock in that session, so they
+follow the built tree wherever the clocks are propagated. A corner needs its own file because
+that register differs between corners, and the clock path that it shares with each port
+register moves the port slacks by 5 to 6 ps (a first trial of run handoff-2 with one file a
+mode). The files of one mode differ between corners only
+in that register and in the reset bounds, which count its arrival.
+
+A chip flow reads, for each mode and corner it times, the netlist, the SPEF, the kit's Liberty
+of that corner (and for the engine the tile's timing model of that corner) and then the SDC of
+that mode and corner. ``make handoff-check`` does exactly that in a fresh timing session for
+every level, mode and corner, and compares it with a session on the project's own constraints.
+Run handoff-2 found every end point's setup and hold slack equal within 0.001 ps in all 27
+cases (``runs/handoff.rst``).
 
 Outline and pins
 ================

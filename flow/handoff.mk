@@ -55,6 +55,49 @@ pin-order-selftest: $(TILE_DIR)/pin_order.csv
 	$(call pin_order_case,missing,No such file)
 	@rm -f $(PIN_ORDER_CHECK_DIR)/*.def
 
+# PLAIN CONSTRAINTS
+# Each level's constraints are read into a timing session of its routed layout, one mode and one
+# corner a session, as sign-off reads them. The session records every constraint as it resolved
+# it, and the plain SDC of that mode and corner is written from the record, with the register
+# clock pin that the port budgets count from and the reset bounds as numbers. A corner needs a
+# file of its own, because the register nearest the mean arrival differs between corners and the
+# clock's common path to it moves the port slacks by several ps.
+PLAIN_SDC_CORNERS = slow typical fast
+PLAIN_SDC_RECORDS = build/handoff_records
+PLAIN_SDC = $(PINNED) python3 scripts/plain_sdc.py
+PLAIN_SDC_LIBS_tile = TILE_VIEW_LIBS
+PLAIN_SDC_LIBS_base = ENGINE_VIEW_LIBS
+PLAIN_SDC_LIBS_mirroring = ENGINE_VIEW_LIBS
+
+# $(call plain_sdc_records,LEVEL)
+plain_sdc_records = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS),$(PLAIN_SDC_RECORDS)/$(1)/$(mode)_$(corner).json))
+
+# $(call plain_sdc_record,LEVEL,DATABASE_DIR,SDC,MODE,CORNER)
+define plain_sdc_record
+$(PLAIN_SDC_RECORDS)/$(1)/$(4)_$(5).json: $(2)/final.odb $(3) flow/plain_sdc.tcl $(FLOW_COMMON) $$($(PLAIN_SDC_LIBS_$(1))_$(5))
+	@mkdir -p $$(@D)
+	@echo "constraints of $(1), $(4) mode, $(5) corner, log in $$(@:.json=.log)"
+	@env FLOW_LIBS="$$($(PLAIN_SDC_LIBS_$(1))_$(5))" FLOW_STAGE_DIR=$(2) FLOW_SDC=$(3) PLAIN_SDC_MODE=$(4) \
+	  PLAIN_SDC_CORNER=$(5) PLAIN_SDC_RECORD=$$@.new $$(call place_and_route,flow/plain_sdc.tcl,$$(@:.json=.log))
+	@mv $$@.new $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS), \
+  $(eval $(call plain_sdc_record,tile,$(TILE_DIR),$(TILE_SDC),$(mode),$(corner))) \
+  $(eval $(call plain_sdc_record,base,$(ENGINE_DIR),$(ENGINE_SDC),$(mode),$(corner))) \
+  $(eval $(call plain_sdc_record,mirroring,$(ECO_LAYOUT_DIR),$(ENGINE_SDC),$(mode),$(corner)))))
+
+# $(call plain_sdc_files,LEVEL,DESIGN,SDC,DATABASE_DIR,RUN,FOLDER)
+define plain_sdc_files
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(PLAIN_SDC_CORNERS); do \
+	    $(PLAIN_SDC) write --sdc $(3) --design $(2) --mode $$mode --corner $$corner \
+	      --origin "$(if $(5),run $(5), )$(4)/final.odb" --record $(PLAIN_SDC_RECORDS)/$(1)/$${mode}_$$corner.json \
+	      --out $(6)/$(2)_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
+	done
+endef
+
 # BASE REVISION
 # The engine's GDS, views, netlist, parasitics and pin table, and its constraints once for each
 # mode.
@@ -65,7 +108,8 @@ HANDOFF_ENGINE_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(ENGINE_VIEW_DIR)/$
 $(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(ENGINE_DIR)/view_$(corner).stamp: $(TILE_VIEW_DIR)/$(TILE)_$(corner).lib))
 
 $(HANDOFF_BASE)/README.rst: $(ENGINE_DIR)/final.gds $(ENGINE_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_ENGINE_LIBS) \
-  $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/pin_order.csv $(TILE_DIR)/final.odb $(ENGINE_SDC) $(HANDOFF_DIR)/names.stamp
+  $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/pin_order.csv $(TILE_DIR)/final.odb $(ENGINE_SDC) $(HANDOFF_DIR)/names.stamp \
+  $(call plain_sdc_records,base) scripts/plain_sdc.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(ENGINE_DIR)/final.gds $(@D)/$(ENGINE).gds
@@ -73,9 +117,7 @@ $(HANDOFF_BASE)/README.rst: $(ENGINE_DIR)/final.gds $(ENGINE_VIEW_DIR)/$(ENGINE)
 	cp $(ENGINE_DIR)/final.v $(@D)/$(ENGINE).v
 	cp $(ENGINE_DIR)/final.spef $(@D)/$(ENGINE).spef
 	cp $(ENGINE_DIR)/pin_order.csv $(@D)/$(ENGINE)_pins.csv
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF) sdc $(ENGINE_SDC) $$mode $(@D)/$(ENGINE)_$$mode.sdc || exit 1; \
-	done
+	$(call plain_sdc_files,base,$(ENGINE),$(ENGINE_SDC),$(ENGINE_DIR),$(HANDOFF_ENGINE_RUN),$(@D))
 	$(HANDOFF) readme base $(@D) --engine-database $(ENGINE_DIR)/final.odb --engine-run "$(HANDOFF_ENGINE_RUN)" \
 	  --tile-database $(TILE_DIR)/final.odb --tile-run "$(HANDOFF_TILE_RUN)"
 
@@ -87,7 +129,8 @@ HANDOFF_TILE = $(HANDOFF_DIR)/tile
 HANDOFF_TILE_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)
 
 $(HANDOFF_TILE)/README.rst: $(TILE_DIR)/final.gds $(TILE_VIEW_DIR)/$(TILE).lef $(HANDOFF_TILE_LIBS) \
-  $(TILE_DIR)/final.odb $(TILE_DIR)/pin_order.csv $(TILE_SDC) $(HANDOFF_DIR)/names.stamp
+  $(TILE_DIR)/final.odb $(TILE_DIR)/pin_order.csv $(TILE_SDC) $(HANDOFF_DIR)/names.stamp \
+  $(call plain_sdc_records,tile) scripts/plain_sdc.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp $(TILE_DIR)/final.gds $(@D)/$(TILE).gds
@@ -95,9 +138,7 @@ $(HANDOFF_TILE)/README.rst: $(TILE_DIR)/final.gds $(TILE_VIEW_DIR)/$(TILE).lef $
 	cp $(TILE_DIR)/final.v $(@D)/$(TILE).v
 	cp $(TILE_DIR)/final.spef $(@D)/$(TILE).spef
 	cp $(TILE_DIR)/pin_order.csv $(@D)/$(TILE)_pins.csv
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF) sdc $(TILE_SDC) $$mode $(@D)/$(TILE)_$$mode.sdc || exit 1; \
-	done
+	$(call plain_sdc_files,tile,$(TILE),$(TILE_SDC),$(TILE_DIR),$(HANDOFF_TILE_RUN),$(@D))
 	$(HANDOFF) readme tile $(@D) --tile-database $(TILE_DIR)/final.odb --tile-run "$(HANDOFF_TILE_RUN)"
 
 handoff-tile: $(HANDOFF_TILE)/README.rst
@@ -118,7 +159,8 @@ $(ECO_LAYOUT_DIR)/pin_order.csv: $(ECO_LAYOUT_DIR)/final.odb scripts/pin_order.p
 
 $(HANDOFF_MIRRORING)/README.rst: $(ECO_LAYOUT_DIR)/final.gds $(ECO_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_ECO_LIBS) \
   $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/pin_order.csv $(ENGINE_DIR)/final.odb $(TILE_DIR)/final.odb \
-  $(ENGINE_SDC) $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_ECO_FILES) $(HANDOFF_DIR)/names.stamp
+  $(ENGINE_SDC) $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_ECO_FILES) $(HANDOFF_DIR)/names.stamp \
+  $(call plain_sdc_records,mirroring) scripts/plain_sdc.py
 	rm -rf $(@D)
 	mkdir -p $(@D)/eco/flow
 	cp $(ECO_LAYOUT_DIR)/final.gds $(@D)/$(ENGINE).gds
@@ -126,9 +168,7 @@ $(HANDOFF_MIRRORING)/README.rst: $(ECO_LAYOUT_DIR)/final.gds $(ECO_VIEW_DIR)/$(E
 	cp $(ECO_LAYOUT_DIR)/final.v $(@D)/$(ENGINE).v
 	cp $(ECO_LAYOUT_DIR)/final.spef $(@D)/$(ENGINE).spef
 	cp $(ECO_LAYOUT_DIR)/pin_order.csv $(@D)/$(ENGINE)_pins.csv
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF) sdc $(ENGINE_SDC) $$mode $(@D)/$(ENGINE)_$$mode.sdc || exit 1; \
-	done
+	$(call plain_sdc_files,mirroring,$(ENGINE),$(ENGINE_SDC),$(ECO_LAYOUT_DIR),$(HANDOFF_ECO_RUN),$(@D))
 	cp --parents $(HANDOFF_ECO_FILES) $(@D)/
 	cp $(HANDOFF_ECO_SCRIPTS) $(@D)/eco/flow/
 	$(HANDOFF) readme mirroring $(@D) --engine-database $(ECO_LAYOUT_DIR)/final.odb --engine-run "$(HANDOFF_ECO_RUN)" \
@@ -136,3 +176,77 @@ $(HANDOFF_MIRRORING)/README.rst: $(ECO_LAYOUT_DIR)/final.gds $(ECO_VIEW_DIR)/$(E
 	  --tile-database $(TILE_DIR)/final.odb --tile-run "$(HANDOFF_TILE_RUN)"
 
 handoff-mirroring: $(HANDOFF_MIRRORING)/README.rst
+
+# PLAIN CONSTRAINTS STAND ALONE
+# A fresh session reads only a hand-off folder and the kit's Liberty, once with the project's
+# constraints as the flow reads them and once with the plain SDC of the same mode and corner.
+# Every end point and input must have the same setup and hold slack within 0.5 ps, and the worst
+# slacks and the timed end points must agree. A plain SDC with one output budget moved by 10 ps
+# must fail.
+HANDOFF_CHECK_DIR = build/handoff_check
+HANDOFF_CHECK_LEVELS = tile base mirroring
+HANDOFF_CHECK_FOLDER_tile = $(HANDOFF_TILE)
+HANDOFF_CHECK_FOLDER_base = $(HANDOFF_BASE)
+HANDOFF_CHECK_FOLDER_mirroring = $(HANDOFF_MIRRORING)
+HANDOFF_CHECK_DESIGN_tile = $(TILE)
+HANDOFF_CHECK_DESIGN_base = $(ENGINE)
+HANDOFF_CHECK_DESIGN_mirroring = $(ENGINE)
+HANDOFF_CHECK_SDC_tile = $(TILE_SDC)
+HANDOFF_CHECK_SDC_base = $(ENGINE_SDC)
+HANDOFF_CHECK_SDC_mirroring = $(ENGINE_SDC)
+HANDOFF_KIT_LIBS_slow = $(ASAP7_SS_LIBS)
+HANDOFF_KIT_LIBS_typical = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS))
+HANDOFF_KIT_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
+
+# $(call handoff_check_libs,LEVEL,CORNER)
+handoff_check_libs = $(HANDOFF_KIT_LIBS_$(2)) $(if $(filter tile,$(1)),$(ASAP7_MACRO_LIBS),$(HANDOFF_TILE)/$(TILE)_$(2).lib)
+
+# $(call handoff_check_session,LEVEL,MODE,CORNER,SOURCE,SDC,RESULTS)
+define handoff_check_session
+env CHECK_LIBS="$(call handoff_check_libs,$(1),$(3))" CHECK_DESIGN=$(HANDOFF_CHECK_DESIGN_$(1)) \
+	  CHECK_NETLIST=$(HANDOFF_CHECK_FOLDER_$(1))/$(HANDOFF_CHECK_DESIGN_$(1)).v \
+	  CHECK_SPEF=$(HANDOFF_CHECK_FOLDER_$(1))/$(HANDOFF_CHECK_DESIGN_$(1)).spef \
+	  CHECK_MODE=$(2) CHECK_SOURCE=$(4) CHECK_SDC=$(5) CHECK_RESULTS=$(6) \
+	  $(call place_and_route,flow/plain_sdc_check.tcl,$(6).log)
+endef
+
+# $(call handoff_check_case,LEVEL,MODE,CORNER)
+define handoff_check_case
+	@$(call handoff_check_session,$(1),$(2),$(3),project,$(HANDOFF_CHECK_SDC_$(1)),$(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_project.tsv) & \
+	$(call handoff_check_session,$(1),$(2),$(3),plain,$(HANDOFF_CHECK_FOLDER_$(1))/$(HANDOFF_CHECK_DESIGN_$(1))_$(2)_$(3).sdc,$(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_plain.tsv); \
+	wait $$!; \
+	$(PLAIN_SDC) compare --project $(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_project.tsv \
+	  --plain $(HANDOFF_CHECK_DIR)/$(1)/$(2)_$(3)_plain.tsv --label "$(1) $(2) $(3)" \
+	  | tee -a $(HANDOFF_CHECK_DIR)/summary.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || touch $(HANDOFF_CHECK_DIR)/failed
+
+endef
+
+.PHONY: handoff-check handoff-check-selftest
+
+handoff-check: $(HANDOFF_BASE)/README.rst $(HANDOFF_TILE)/README.rst $(HANDOFF_MIRRORING)/README.rst
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(addprefix $(HANDOFF_CHECK_DIR)/,$(HANDOFF_CHECK_LEVELS))
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS), \
+	  $(call handoff_check_case,$(level),$(mode),$(corner)))))
+	@test ! -e $(HANDOFF_CHECK_DIR)/failed || { echo "handoff-check: a plain SDC does not time as the project's constraints"; exit 1; }
+	@echo "handoff-check: $$(grep -c '^PASS' $(HANDOFF_CHECK_DIR)/summary.txt) cases passed"
+	@$(MAKE) --no-print-directory handoff-check-selftest
+
+# The base engine's func constraints at the slow corner, with the result stream's output budget
+# raised from 450 to 460 ps.
+HANDOFF_SELFTEST_SDC = $(HANDOFF_CHECK_DIR)/selftest/$(ENGINE)_func_slow.sdc
+
+handoff-check-selftest: $(HANDOFF_BASE)/README.rst
+	@mkdir -p $(HANDOFF_CHECK_DIR)/selftest
+	@sed 's/^\(set_output_delay .* -max \)450\( \[get_ports {{r_tdata\[\*\]} r_tvalid}\]\)$$/\1460\2/' \
+	  $(HANDOFF_BASE)/$(ENGINE)_func_slow.sdc > $(HANDOFF_SELFTEST_SDC)
+	@! cmp -s $(HANDOFF_SELFTEST_SDC) $(HANDOFF_BASE)/$(ENGINE)_func_slow.sdc || { echo "self-test: the budget was not found"; exit 1; }
+	@$(call handoff_check_session,base,func,slow,project,$(ENGINE_SDC),$(HANDOFF_CHECK_DIR)/selftest/project.tsv) & \
+	$(call handoff_check_session,base,func,slow,plain,$(HANDOFF_SELFTEST_SDC),$(HANDOFF_CHECK_DIR)/selftest/plain.tsv); \
+	wait $$!
+	@if $(PLAIN_SDC) compare --project $(HANDOFF_CHECK_DIR)/selftest/project.tsv \
+	  --plain $(HANDOFF_CHECK_DIR)/selftest/plain.tsv --label "self-test base func slow" > $(HANDOFF_CHECK_DIR)/selftest/compare.log 2>&1; then \
+	  echo "self-test: a moved output budget was accepted"; cat $(HANDOFF_CHECK_DIR)/selftest/compare.log; exit 1; \
+	fi
+	@echo "self-test: failed as expected, $$(head -2 $(HANDOFF_CHECK_DIR)/selftest/compare.log | tail -1)"

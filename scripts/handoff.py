@@ -6,42 +6,11 @@ import subprocess
 import sys
 import textwrap
 
-# SDC BY MODE
-# The constraints stop when SIGNOFF_MODE is unset and then take the mode from it. A copy for one
-# mode replaces those two statements by a plain assignment, so that it reads the same in any
-# session, whatever the environment holds.
-MODE_CHECK = [
-    "if {![info exists ::env(SIGNOFF_MODE)]} {",
-    "}",
-]
-MODE_LINE = "set mode $::env(SIGNOFF_MODE)"
 MODES = ("func", "shift", "capture")
 
 
 class Failed(Exception):
     pass
-
-
-def write_mode_sdc(source, mode, target):
-    if mode not in MODES:
-        raise Failed(f"unknown mode {mode}")
-    try:
-        lines = open(source).read().split("\n")
-    except OSError as error:
-        raise Failed(f"{source}: {error}")
-    starts = [index for index, line in enumerate(lines) if line == MODE_CHECK[0]]
-    modes = [index for index, line in enumerate(lines) if line == MODE_LINE]
-    if len(starts) != 1 or len(modes) != 1:
-        raise Failed(f"{source}: expected one check of SIGNOFF_MODE and one '{MODE_LINE}', "
-                     f"found {len(starts)} and {len(modes)}")
-    start = starts[0]
-    if lines[start + 2] != MODE_CHECK[1] or modes[0] != start + 3:
-        raise Failed(f"{source}: the check of SIGNOFF_MODE is not the three lines before '{MODE_LINE}'")
-    kept = lines[:start] + [f"set mode {mode}"] + lines[start + 4:]
-    if any("SIGNOFF_MODE" in line for line in kept):
-        raise Failed(f"{source}: SIGNOFF_MODE is read in more than one place")
-    with open(target, "w") as handle:
-        handle.write("\n".join(kept))
 
 
 # README
@@ -62,8 +31,8 @@ FOLDERS = {
            ("wmr_engine.spef", "Parasitics of the routed engine, for every corner",
             "build/wmr_engine/final.spef"),
            ("wmr_engine_pins.csv", "Pin order, from the routed engine's DEF", "build/wmr_engine/final.def")]
-        + [(f"wmr_engine_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_engine.sdc")
-           for mode in MODES],
+        + [(f"wmr_engine_{mode}_{corner}.sdc", f"Plain constraints, {mode} mode, {kit} corner", "constraints/wmr_engine.sdc")
+           for mode in MODES for corner, kit in CORNERS],
     },
     "mirroring": {
         "title": "wmr_engine hand-off, mirroring revision",
@@ -75,8 +44,8 @@ FOLDERS = {
         + [("wmr_engine.v", "Netlist of the ECO engine, fill and tap cells included", "build/eco/layout/final.v"),
            ("wmr_engine.spef", "Parasitics of the ECO engine, for every corner", "build/eco/layout/final.spef"),
            ("wmr_engine_pins.csv", "Pin order, from the ECO engine's DEF", "build/eco/layout/final.def")]
-        + [(f"wmr_engine_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_engine.sdc")
-           for mode in MODES]
+        + [(f"wmr_engine_{mode}_{corner}.sdc", f"Plain constraints, {mode} mode, {kit} corner", "constraints/wmr_engine.sdc")
+           for mode in MODES for corner, kit in CORNERS]
         + [("eco", "The change's RTL, model and test patches, its tests and make rules, and the ECO "
                    "stage's layout scripts", "``eco/``, ``flow/eco_*.tcl``")],
     },
@@ -90,8 +59,8 @@ FOLDERS = {
         + [("wmr_tile.v", "Netlist of the routed tile, fill and tap cells included", "build/wmr_tile/final.v"),
            ("wmr_tile.spef", "Parasitics of the routed tile, for every corner", "build/wmr_tile/final.spef"),
            ("wmr_tile_pins.csv", "Pin order, from the routed tile's DEF", "build/wmr_tile/final.def")]
-        + [(f"wmr_tile_{mode}.sdc", f"Constraints in the {mode} mode", "constraints/wmr_tile.sdc")
-           for mode in MODES],
+        + [(f"wmr_tile_{mode}_{corner}.sdc", f"Plain constraints, {mode} mode, {kit} corner", "constraints/wmr_tile.sdc")
+           for mode in MODES for corner, kit in CORNERS],
     },
 }
 
@@ -138,15 +107,15 @@ def corner_table(design):
 
 
 SDC_NOTE = """\
-The constraints of the flow are one file that takes its mode from the environment variable
-SIGNOFF_MODE. Each SDC here is that file with the mode set in its place, and nothing else
-changed. The port budgets count from the mean clock arrival at the port registers, which the SDC
-measures in the timing session with procedures that it sources from the sign-off installation
-(``/opt/signoff/sdc.tcl``). Read it into a session of the routed layout with its parasitics,
-after setting the Tcl variable clock_tree_built to 1, so that the clocks are propagated. Without
-that variable the budgets count from the ideal clock edge. In a session with several corners,
-the environment variable SDC_CORNER names the corner whose mean arrival the reset bounds count
-from.
+Each SDC here holds the constraints of one mode at one corner as plain commands: clocks,
+uncertainty, derates, the mode's case analysis, port delays, and the reset and crossing bounds as
+numbers, each exception with its comment. They were written by ``scripts/plain_sdc.py`` from a
+timing session of the routed layout at that corner alone, which read the project's constraints
+as sign-off reads them. The port delays count from the clock pin of one named register, the one
+whose latency was nearest the mean of its clock in that session, so the budgets follow the built
+tree in any timer that propagates the clocks. The files of one mode differ between corners only
+in that register and in the reset bounds, which count its arrival. Read the file of the mode and
+corner being timed, after the netlist, its parasitics and the timing models of that corner.
 """
 
 
@@ -231,12 +200,8 @@ def write_readme(kind, folder, sources):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hand-off files: SDC by mode and the folders' README")
+    parser = argparse.ArgumentParser(description="Hand-off files: the folders' README")
     commands = parser.add_subparsers(dest="command", required=True)
-    sdc = commands.add_parser("sdc")
-    sdc.add_argument("source")
-    sdc.add_argument("mode")
-    sdc.add_argument("target")
     readme = commands.add_parser("readme")
     readme.add_argument("kind", choices=sorted(FOLDERS))
     readme.add_argument("folder")
@@ -248,9 +213,6 @@ def main():
     readme.add_argument("--base-run", default="")
     arguments = parser.parse_args()
 
-    if arguments.command == "sdc":
-        write_mode_sdc(arguments.source, arguments.mode, arguments.target)
-        return 0
     sources = []
     if arguments.kind in ("base", "mirroring"):
         if not arguments.engine_database:
