@@ -181,8 +181,9 @@ handoff-mirroring: $(HANDOFF_MIRRORING)/README.rst
 # A fresh session reads only a hand-off folder and the kit's Liberty, once with the project's
 # constraints as the flow reads them and once with the plain SDC of the same mode and corner.
 # Every end point and input must have the same setup and hold slack within 0.5 ps, and the worst
-# slacks and the timed end points must agree. A plain SDC with one output budget moved by 10 ps
-# must fail.
+# slacks and the timed end points must agree. The three files of a mode may differ only in the
+# reference pins and the reset bounds. A plain SDC with one output budget moved by 10 ps must
+# fail both checks.
 HANDOFF_CHECK_DIR = build/handoff_check
 HANDOFF_CHECK_LEVELS = tile base mirroring
 HANDOFF_CHECK_FOLDER_tile = $(HANDOFF_TILE)
@@ -229,6 +230,14 @@ handoff-check: $(HANDOFF_BASE)/README.rst $(HANDOFF_TILE)/README.rst $(HANDOFF_M
 	@mkdir -p $(addprefix $(HANDOFF_CHECK_DIR)/,$(HANDOFF_CHECK_LEVELS))
 	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS), \
 	  $(call handoff_check_case,$(level),$(mode),$(corner)))))
+	@for level in $(HANDOFF_CHECK_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    folder=$(HANDOFF_DIR)/$$level; \
+	    echo -n "$$level $$mode corners: "; \
+	    $(PLAIN_SDC) corners $$(for corner in $(PLAIN_SDC_CORNERS); do ls $$folder/*_$${mode}_$$corner.sdc; done) \
+	      || touch $(HANDOFF_CHECK_DIR)/failed; \
+	  done; \
+	done | tee -a $(HANDOFF_CHECK_DIR)/summary.txt
 	@test ! -e $(HANDOFF_CHECK_DIR)/failed || { echo "handoff-check: a plain SDC does not time as the project's constraints"; exit 1; }
 	@echo "handoff-check: $$(grep -c '^PASS' $(HANDOFF_CHECK_DIR)/summary.txt) cases passed"
 	@$(MAKE) --no-print-directory handoff-check-selftest
@@ -250,3 +259,7 @@ handoff-check-selftest: $(HANDOFF_BASE)/README.rst
 	  echo "self-test: a moved output budget was accepted"; cat $(HANDOFF_CHECK_DIR)/selftest/compare.log; exit 1; \
 	fi
 	@echo "self-test: failed as expected, $$(head -2 $(HANDOFF_CHECK_DIR)/selftest/compare.log | tail -1)"
+	@if $(PLAIN_SDC) corners $(HANDOFF_BASE)/$(ENGINE)_func_fast.sdc $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_CHECK_DIR)/selftest/corners.log 2>&1; then \
+	  echo "self-test: a moved output budget passed as a corner difference"; exit 1; \
+	fi
+	@echo "self-test of the corners: failed as expected"

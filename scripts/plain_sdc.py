@@ -220,6 +220,32 @@ def compare(args):
     return 0
 
 
+# CORNERS OF ONE MODE
+
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{\{[^}]*\}\}\]")
+ARRIVAL_BOUND = re.compile(r"^set_max_delay [0-9.]+ (-ignore_clock_latency )?-from \[get_ports")
+
+
+def corners(args):
+    """The files of one mode may differ only in the reference pins and in the bounds from the
+    reset ports, which count the reference's arrival."""
+    texts = {}
+    for path in args.sdc:
+        with open(path) as handle:
+            lines = [line for line in handle.read().split("\n") if not line.startswith("#")]
+        texts[path] = [ARRIVAL_BOUND.sub(lambda match: "set_max_delay BOUND " + (match.group(1) or "") + "-from [get_ports",
+                                         REFERENCE.sub("-reference_pin PIN", line)) for line in lines]
+    first = args.sdc[0]
+    for path in args.sdc[1:]:
+        if texts[path] != texts[first]:
+            changed = next(index for index, (one, other) in enumerate(zip(texts[first], texts[path])) if one != other)
+            print(f"FAIL {path} differs from {first} beyond reference pins and reset bounds: "
+                  f"{texts[path][changed][:120]}")
+            return 1
+    print(f"PASS {len(args.sdc)} files differ only in reference pins and reset bounds")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a plain SDC from a timing session's record, or compares the timing of two sessions.")
     commands = parser.add_subparsers(dest="action", required=True)
@@ -235,11 +261,15 @@ def main():
     check.add_argument("--project", required=True, help="slacks of the session on the project's constraints")
     check.add_argument("--plain", required=True, help="slacks of the session on the plain SDC")
     check.add_argument("--label", required=True)
+    same = commands.add_parser("corners")
+    same.add_argument("sdc", nargs="+")
     args = parser.parse_args()
     try:
         if args.action == "write":
             write_sdc(args)
             return 0
+        if args.action == "corners":
+            return corners(args)
         return compare(args)
     except (Failure, OSError) as error:
         print(f"plain_sdc: {error}", file=sys.stderr)
