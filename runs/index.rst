@@ -470,3 +470,13 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - ``doc/integration.rst``
+   * - handoff-2
+     - all
+     - make handoff handoff-check in a clean clone at feffab2: layouts equal to signoff-6's, plain SDC for every level, mode and corner, all 27 fresh-session comparisons within 0.001 ps, self-test failed as expected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff`
