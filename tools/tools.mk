@@ -67,12 +67,13 @@ define synthesis_stages
 	  -out $(7) -reports $(dir $(7))reports -threads $(THREADS) > $(7:.v=.log) 2>&1
 endef
 
-# $(call equivalence_reference,TOP,SOURCES,LIBS,REMOVED_PORTS,REFERENCE)
-# Writes REFERENCE, its box list REFERENCE.boxes and the findings beside them.
+# $(call equivalence_reference,TOP,SOURCES,LIBS,REMOVED_PORTS,REFERENCE[,TOP_PARAMETERS])
+# Writes REFERENCE, its box list REFERENCE.boxes and the findings beside them. TOP_PARAMETERS
+# are name=value words.
 define equivalence_reference
 	@echo "reference of $(1), log in $(5:.v=.log)"
 	@mkdir -p $(dir $(5))
-	@$(PINNED) $(EQUIV_REFERENCE) --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	@$(PINNED) $(EQUIV_REFERENCE) --top $(1) $(addprefix -G ,$(6)) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
 	  -o $(5) --findings $(5:.v=.findings) $(2) > $(5:.v=.log) 2>&1
 endef
 
