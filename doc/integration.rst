@@ -423,5 +423,7 @@ commit 941d8c1. One ``make signoff`` with release runs passed in full in
 a clean clone at that commit (run signoff-6), and ``make handoff`` built
 all three folders in the same clone (run handoff-1). The engine-level
 proof that the mirroring revision with MIRROR clear equals the base gave
-no answer, so a port-by-port comparison over the bench's runs stands in
-for it (``make eco-tests``).
+no answer. Proofs of the changed units and a check of the top's wiring
+show it instead (``make eco-composition``, run eco-composition-1), and
+the design specification's section Shard mirroring revision gives their
+assumptions and what they leave unchecked.

@@ -779,6 +779,98 @@ dispatcher's lane routes and accept with that model in every cycle. It
 runs seeds 1 and 2 with MIRROR clear, seed 1 with MIRROR 7 and seed 2 with
 MIRROR 5.
 
+Equivalence with MIRROR clear
+-----------------------------
+
+Once both resets have been applied, and while no ring write sets a MIRROR
+bit, the revision behaves like the base at every engine port in every
+cycle. Writes of zero to MIRROR are allowed, and so are writes to every
+other address, which the base ignores. The proof of the whole engine
+gave no answer, so we show this unit by unit (make eco-composition).
+
+A script compares every file of the engine's file list, and every source
+file that the patches add, with the base byte for byte, and fails on a
+changed unit that has no proof. 22 of the 26 units are the same source.
+The top differs only in its wiring. The script compares it with the base
+token by token against a list of allowed changes
+(``eco/engine_wiring.json``). Apart from the dispatcher, the top ring
+node, the top registers and the declarations of their new nets, the two
+tops are the same. mirror_enable joins the top registers to the
+dispatcher alone, and the new write bit and write data join the top ring
+node to the top registers alone. In the base the node's write outputs
+went to nets that nothing read.
+
+===========================  ========  ======================  ==================================  ==============================
+Unit                         Source    Proof                   Assumption                          Verdict, run eco-composition-1
+===========================  ========  ======================  ==================================  ==============================
+wmr_dispatcher               differs   Dispatcher shell        mirror_enable held at 0             exit 0 in 1.9 s, exit 1
+                                                                                                   without the assumption
+wmr_top_registers            differs   Ring shell              After a reset, no write of a        exit 0 in 5.4 s, exit 1
+                                                               nonzero value at MIRROR reaches     without the assumption
+                                                               the registers
+wmr_ring_node, top node      differs   Ring shell, with the    As for the top registers            as above
+                                       top registers
+wmr_ring_node, column nodes  differs   Ring shell, free        None                                as above
+                                       inputs
+Top node's MIRROR writes     n/a       SymbiYosys, PDR         After both resets, no ring request  pass in 0.5 s, counterexample
+                                                               writes a nonzero value to MIRROR,   at step 15 without the
+                                                               and clk ticks at every step         assumption
+wmr_engine                   differs   Wiring rules            None                                exit 0, exit 1 on each of two
+                                                                                                   spoiled copies
+22 other units               same      Byte for byte           None                                exit 0
+===========================  ========  ======================  ==================================  ==============================
+
+- The dispatcher shell has the revision's ports, and the base dispatcher
+  leaves mirror_enable unread there.
+- The ring shell holds the top ring node and the top registers, wired as
+  in the engine, and the three column nodes with free inputs. It compares
+  the ring outputs of all four nodes, the column nodes' core outputs, the
+  access that the top node hands the registers, their answer, and
+  mirror_enable against the base's constant 0. The top node is proved together with the
+  registers because its write outputs are tied to 0 in the base and carry
+  the write bit and data of every access in the revision, so the node
+  alone differs there. Only the registers read them, and they ignore
+  writes at every address but MIRROR.
+- The ring proof's assumption sits at the registers' write port, where a
+  nonzero write at MIRROR reaches them as a read. With the same assumption
+  on the ring side of the node, the equivalence checker gave no answer in
+  seven tries of up to 345 s (run eco-composition-trial-1), because the
+  claim rests on the node's held address, write bit and data, which no
+  reset sets. SymbiYosys closes that step on the revision's RTL instead,
+  by PDR: the node hands the registers a nonzero write at MIRROR only
+  after a ring request has carried one. The ring entry passes requests on
+  unchanged.
+- Each equivalence proof compares the base's RTL with a netlist of the
+  revision from synthesis, and a second job proves that netlist equal to
+  the revision's RTL (exit 0 in 1.9 s for the dispatcher and 1.6 s for
+  the ring).
+- A negative case must end in a difference or a counterexample. No answer
+  from the checker fails the target, as does a spoiled copy that the
+  script passes.
+
+The proofs compose because each holds for every input sequence at its
+unit's ports. With the assumption met, the ring nodes and the top
+registers drive their outputs as the base does and hold mirror_enable at
+0, which is the dispatcher proof's constant, and every other unit then
+sees the same inputs in both revisions.
+
+What the composition leaves unchecked:
+
+- The cycles before and during the first reset are not compared. MIRROR
+  can power up set, and only the reset clears it.
+- Glitches on clocks and resets and the crossings between clk and
+  ring_clk are not looked at, because the rule against new pulses is off
+  with two clocks, as in the engine's own equivalence job.
+- The SymbiYosys proof lets ring_clk tick at will but clk at every step,
+  so it covers only a ring clock no faster than the core clock. It does
+  not read the ring node's own assertion.
+- The wiring check compares text against a committed list and is no
+  proof by the checker. The parameters that the list allows for the top
+  node and the top registers are those of the ring shell, which the
+  script does not compare.
+- The composition covers the RTL. The routed netlist of the ECO is proved
+  equal to the revision's RTL on its own (make eco-layout-equivalence).
+
 Verification
 ============
 

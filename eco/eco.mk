@@ -109,6 +109,7 @@ eco-grant-trace: $(ECO_HARNESS) eco-model-check
 
 # EQUIVALENCE WITH MIRROR CLEAR
 include tools/eco_equivalence.mk
+include tools/eco_composition.mk
 
 # ENGINE BENCH
 # The engine bench on the patched copy, where eco/tb.patch makes the registers run expect MIRROR
@@ -120,4 +121,5 @@ eco-bench: $(ECO_SRC)/patched.stamp
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_CORES) --only design,bench --out $(ECO_BENCH_OUT)
 
 eco-clean:
-	rm -rf $(ECO_DIR)/src $(ECO_DIR)/cells $(ECO_DIR)/grant_trace $(ECO_DIR)/signoff $(ECO_DIR)/equivalence
+	rm -rf $(ECO_DIR)/src $(ECO_DIR)/cells $(ECO_DIR)/grant_trace $(ECO_DIR)/signoff $(ECO_DIR)/equivalence \
+	  $(ECO_DIR)/composition

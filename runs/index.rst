@@ -480,3 +480,23 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`handoff`
+   * - eco-composition-trial-1
+     - wmr_engine, mirroring
+     - top ring node and top registers with the MIRROR assumption on the node's ring input, seven tries of the equivalence checker in modes replace and reset: no answer (exit 2) in each, after 60 s to 345 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design specification, section Shard mirroring revision
+   * - eco-composition-1
+     - wmr_engine, mirroring
+     - make eco-composition from an empty build/eco in 26 s: 22 of 26 units the same source, top wiring within its rules, dispatcher, ring units and MIRROR write link proved, each negative case failed as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design specification, section Shard mirroring revision
