@@ -420,10 +420,13 @@ Status
 
 Both revisions and the tile are signed off in release 1.0, built from
 commit 941d8c1. One ``make signoff`` with release runs passed in full in
-a clean clone at that commit (run signoff-6), and ``make handoff`` built
-all three folders in the same clone (run handoff-1). The engine-level
-proof that the mirroring revision with MIRROR clear equals the base gave
-no answer. Proofs of the changed units and a check of the top's wiring
-show it instead (``make eco-composition``, run eco-composition-1), and
-the design specification's section Shard mirroring revision gives their
-assumptions and what they leave unchecked.
+a clean clone at that commit (run signoff-6). Release 1.0.1 (commit
+67e0df9) has the same layouts, rebuilt equal in run handoff-2, so those
+verdicts stand for it. Its hand-off sets carry the plain SDC described
+under Constraints, and were built and checked in run handoff-2. The
+engine-level proof that the mirroring revision with MIRROR clear equals
+the base gave no answer. Proofs of the changed units and a check of the
+top's wiring show it instead (``make eco-composition``, run
+eco-composition-1), and the design specification's section Shard
+mirroring revision gives their assumptions and what they leave
+unchecked.
