@@ -15,6 +15,8 @@ include tools/mutant_proofs.mk
 include eco/eco.mk
 include eco/tests.mk
 include eco/layout.mk
+include eco/fence.mk
+include eco/fence/tests.mk
 include flow/handoff.mk
 
 SIGNOFF = signoff

@@ -11,17 +11,20 @@ settled in the design specification. The shard mirroring revision was
 reviewed twice in the same way, from the requirements and the interface
 specification, first on an earlier text and then on the current one.
 Cases 13 to 23 come from both reviews and are settled in the interface and
-design specifications.
+design specifications. The tile fence revision was reviewed once in the
+same way, from the requirements, the interface specification and the
+sections of the design specification that its figures cite. Rows 24 to 32
+are the cases that review worked through, and rows 33 to 38 its faults.
 
 The last column names the testbench run, harness or flow run that checks
-each case. Every testbench run named here and the grant-trace harness pass
-on the RTL (runs bench-1 and mutants-2 in the run table). The four-state
-simulation after reset passes on both routed netlists, flat timing across
-the levels passes in every mode at SS and FF (engine-6), and the engine's
-clock, slack and IR-drop checks pass in its whole sign-off run (signoff-3),
-with each tile's full power on its pins. The mirroring cases are checked on
-the patched copy by make eco-tests, eco-model-check, eco-grant-trace and
-eco-bench, which pass there (run eco-rtl-1 in the run table, and for the
+each case. Every testbench run named in rows 1 to 23 and the grant-trace
+harness pass on the RTL (runs bench-1 and mutants-2 in the run table). The
+four-state simulation after reset passes on both routed netlists, flat
+timing across the levels passes in every mode at SS and FF (engine-6), and
+the engine's clock, slack and IR-drop checks pass in its whole sign-off
+run (signoff-3), with each tile's full power on its pins. The mirroring
+cases are checked on the patched copy by make eco-tests, eco-model-check,
+eco-grant-trace and eco-bench, which pass there (run eco-rtl-1 in the run table, and for the
 eco-tests runs named in rows 14 to 22, run eco-rtl-3). Where no run checks a case, or
 checks only part of it, the last column says so.
 
@@ -333,3 +336,217 @@ Shard mirroring revision
        that the revisions stay equal while MIRROR is clear.
      - bench run registers on the base, eco-bench run registers and
        eco-tests run mirror_register on the revision
+
+Tile fence revision
+-------------------
+
+The fence runs named below are directed runs of the fence bench, listed
+in the design specification, section Tile fence revision. Each passed in
+run fence-rtl-1 (make fence-tests, 61 passed, 0 failed), and each of its
+wrong reference rules made it fail there. Where a row's case is only
+partly tested, the row says which part is not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by
+   * - 24
+     - FENCE is written to 0x01 with MIRROR at 0x1 while tile 0 has six
+       busy contexts and three queries in its spine queue, with free
+       counts of 15 and 12. A beat checked in w goes to tile 0 by the old
+       bits, and the next beat, checked in w+1, sends all three lanes to
+       tile 1.
+     - none
+     - None in the specification, which settles the case. Tile 0 answers
+       the queries accepted before w+1, and its returned credits do not
+       steer the pair. The expectation of fence_override was wrong and is
+       corrected, because those queries still reach the fenced tile, and
+       so do lanes for tiles 6 and 7 while tile 0 is fenced.
+     - fence runs fence_drain and fence_override, passed
+   * - 25
+     - Tile 1 is fenced with MIRROR at 0x1, drained, loaded with a full
+       image of 2,630 beats in packets for tile 1 alone, read until it is
+       finished, and the fence is cleared. A header sent before the drain
+       ends lets queries still held by tile 1 get UNLOADED.
+     - none
+     - None beyond rows 33 to 38. The drain is judged by the results, not
+       by STATUS, and a query held by the tile at an early header follows
+       the base revision's rules for a load and queries at one tile.
+     - fence runs fence_reload and fence_serving, passed. A header sent
+       before the drain ends is not tested.
+   * - 26
+     - Both tiles of pair 0 fenced (FENCE 0x03), free counts of 5 and 3
+       and lanes 1 and 1 follow the pair choice to tile 0. A fence moved
+       in two writes passes through this state, so queries can reach a
+       partner that is still loading. A tile fenced for failed memories
+       leaves no way to reload its partner under traffic.
+     - none
+     - The row on both tiles fenced now says that a fence is moved in one
+       write, so that the pair never passes through the state. The
+       specification states that the partner of a failed tile is reloaded
+       only while the pair's queries are stopped.
+     - fence runs fence_both and fence_serving, which moves the fence in
+       one write, passed. A move in two writes is not tested.
+   * - 27
+     - With MIRROR clear and FENCE at 0x01, lanes 0, 1, 0 and 1 go to
+       their own tiles. With bit 0 set, tile 0 fenced and free counts of
+       3 and 1, lanes 6, 1 and 7 go to tiles 0, 1 and 0 and are accepted,
+       and with counts of 3 and 0 the beat is held. While tile 0 loads,
+       lanes for tiles 6 and 7 wait behind its load and at last hold the
+       stream.
+     - none
+     - None. The routing rules and the sixth to ninth rows of the
+       specification's table settle the case.
+     - fence runs fence_rule_table, fence_no_mirror and fence_far_tiles,
+       passed
+   * - 28
+     - FENCE is at 0x02 while tile 1 loads, and MIRROR is cleared. Queries
+       for tile 1 then go to it, wait behind the load, get UNLOADED
+       between packets and, after about 24 of them, hold the stream. In
+       the reverse order MIRROR is set with tile 1 already fenced, and the
+       procedure gave no point from which tile 1 counts as drained.
+     - none
+     - The row on a FENCE and a MIRROR write now says that the fenced
+       tile is drained as in step 2, counting the queries offered before
+       the MIRROR write's response was received.
+     - fence run fence_mirror_clear, passed for MIRROR cleared while
+       tile 0 is fenced and loading. The drain counted from a MIRROR write
+       that splits a pair already fenced is not tested.
+   * - 29
+     - A FENCE write meets a core reset before or after its response, or
+       a ring reset before or after it. From the text alone the review
+       could not tell whether a ring reset can leave a write made with
+       part of its data reset.
+     - none
+     - None. The rows on both resets give every outcome. In the RTL the
+       top node's held write data has no reset, and its core side takes
+       all six bits on one clk edge, as it does for MIRROR, whose path
+       the fence patch only widens from three bits to six. This was read
+       in the RTL and not simulated.
+     - fence runs fence_core_reset and fence_ring_reset (12 phases of
+       the ring reset), passed. A core reset is applied only to an idle
+       engine, and no ring reset is applied under traffic.
+   * - 30
+     - Some beats are held by one revision and accepted by the other.
+       Free counts of 8 and 2 with FENCE at 0x01 and lanes 0, 0 and 1,
+       and counts of 2 and 5 with FENCE at 0x02 and lanes 1, 1 and 6, are
+       held by the fence revision only. Counts of 1 and 1 with FENCE at
+       0x01 and lanes 0 and 6 are held by the mirroring revision only.
+     - none
+     - None in the rules, which give every beat's outcome. The prose
+       around them is corrected in row 35.
+     - fence run fence_rule_table, whose rows 10 to 12 are these beats,
+       and the grant traces of run fence-rtl-1, passed
+   * - 31
+     - A FENCE write of 0x02 is followed by a MIRROR write of 0x1. A beat
+       checked between w1+1 and w2 is routed by the new FENCE bits and the
+       old MIRROR bits.
+     - none
+     - None. One request is outstanding at a time, so the writes take
+       effect in order, and FENCE is written first.
+     - fence run fence_register, passed for the order of the two writes
+       and their read-back. A beat checked between the two writes is not
+       timed, so that part is not tested.
+   * - 32
+     - With FENCE clear, or with no pair split, the routing equals the
+       mirroring revision's. Address 0x11 reads zero in the base and
+       mirroring revisions, and the probe writes 1 to it with MIRROR
+       clear.
+     - none
+     - None for the equality. The probe now writes back the value that
+       it read first (row 33). The mirroring patch decodes only 0x10 for
+       writes and reads, so 0x11 reads zero there. This was read in the
+       patch and not simulated.
+     - 15 identity runs against the mirroring revision (the base bench's
+       nine, four mirroring runs, fence_zero and fence_unsplit), all
+       equal at every engine and tile port, and fence_register, passed.
+       No proof of the fence dispatcher with FENCE clear has been made.
+       The mirroring run mirror_register fails on the fence revision, as
+       its address 0x11 now holds FENCE.
+   * - 33
+     - A FENCE write takes all six bits, and the procedure and the probe
+       wrote whole values. With tile 3 failed (FENCE 0x08, MIRROR 0x3), a
+       reload of tile 1 that writes 0x02 lifts the fence of tile 3, and a
+       beat for tile 2 with free counts of 5 and 16 goes to the failed
+       tile. The probe's closing write of 0 did the same.
+     - medium
+     - Every FENCE write carries the other pairs' bits as they stand. The
+       procedure sets and clears single bits, and the probe writes back
+       the value that it read first.
+     - fence run fence_register, in which the probe leaves a standing
+       fence as it was, passed. The procedure's writes with a standing
+       fence on another pair are not tested as a procedure, though the
+       grant traces write values that split several pairs at once.
+   * - 34
+     - The mirroring revision's rules that both tiles of an enabled pair
+       hold the same shard, and that a pair is not enabled while only one
+       of its tiles takes an image, still held in the fence revision. The
+       reload procedure broke both, so a legality check written from them
+       rejects the stimulus of fence_reload.
+     - medium
+     - Both rules apply only to pairs that are not split. The fenced tile
+       of a split pair may hold another image or be taking one.
+     - fence runs fence_reload and fence_serving, whose stimulus loads
+       the fenced tile alone, passed
+   * - 35
+     - The prose held a beat only when the unfenced tile had fewer free
+       entries than the pair's lanes. With free counts of 2 and 5, FENCE
+       at 0x02 and lanes 1, 1 and 6, the lane for tile 6 also counts
+       against tile 0, so the beat is held where the mirroring revision
+       accepts it. With counts of 1 and 1, FENCE at 0x01 and lanes 0 and
+       6, the fence revision accepts a beat that the mirroring revision
+       holds, which the text never said. The mirroring revision's list of
+       two cases held against the base still applied, although counts of
+       2 and 2, FENCE at 0x01 and lanes 0, 0, 1 and 1 give a third.
+     - low
+     - The condition adds the lanes for tiles 6 and 7 when the unfenced
+       tile is tile 0, the reverse case is stated, the two-case list no
+       longer applies to a split pair, and the three beats are rows of
+       the specification's table.
+     - fence runs fence_rule_table and fence_far_tiles, passed
+   * - 36
+     - After a core reset only tile 0 is loaded. FENCE is written to 0x02
+       and then MIRROR to 0x1, and tile 1's STATUS reads 0x00000004,
+       never the 0x00000005 that step 2 and the reload row promised.
+       Software that waits for it never loads the tile.
+     - low
+     - A drained tile shows bit 2 set and bit 1 clear, and bit 0 only
+       tells whether the old image is complete. The load's end is read as
+       bit 0 set and bit 1 clear. The expectation of fence_drain is
+       corrected in the same way.
+     - fence run fence_drain, passed on a loaded tile. The drain of an
+       unloaded tile and a reload of a tile left unloaded by a core reset
+       are not tested.
+   * - 37
+     - Step 4 trusted a single STATUS read after the last load beat, on a
+       consumption delay of about 20 clk cycles and a ring delay of 33 clk
+       cycles that holds only at the func clocks, so software could report
+       a good load as unfinished at a slower clk. The review's case at
+       400 MHz rests on its own estimates. By the bounds now derived, a
+       single read can fail only below 8/3 of ring_clk's frequency.
+     - low
+     - Software reads STATUS until it shows the image finished. The design
+       specification derives from the RTL that such a reading is never
+       early for an image of seven beats or more, that the last beat
+       shows from clk cycle L+13-3c, and that the first read gives it when
+       3+c ring_clk periods are at least 8-3c clk periods, as at the func
+       clocks. A probe simulation, not kept in the run table, reached
+       L+13, L+10 and L+7 in columns 0 to 2 and never passed them.
+     - fence runs fence_reload and fence_serving, passed. Each reads
+       STATUS once after the last beat, as the func clocks allow, and
+       does not poll.
+   * - 38
+     - Step 3 stopped queries for tiles 6 and 7 for pair 0, and step 2
+       waited for their results, even when tile 1 is reloaded and tile 0
+       serves them. A reload of tile 1 then stopped them for about 6,600
+       cycles for no reason.
+     - low
+     - Both rules apply only when tile 0 is the fenced tile, and the
+       opening sentence speaks of the pair's queries.
+     - fence runs fence_far_tiles and fence_serving, which sends queries
+       for tiles 6 and 7 while tile 1 is reloaded, passed

@@ -221,6 +221,10 @@ Address  Name      Access  Content
                            4 and 5 (section Shard mirroring revision).
                            In the base revision it reads zero and
                            ignores writes.
+0x11     FENCE     R/W     In the fence revision, bit t fences tile t
+                           for t from 0 to 5 (section Tile fence
+                           revision). In the base and mirroring
+                           revisions it reads zero and ignores writes.
 other              R       Zero, writes ignored, status OK
 =======  ========  ======  ===========================================
 
@@ -643,3 +647,281 @@ revisions. A read of MIRROR gives zero and a write of zero is answered OK
 in both revisions, so ring traffic that leaves MIRROR clear gives the same
 responses. The top's scan chains also hold the flops that the revision
 adds, so in shift and capture scan_out differs.
+
+Tile fence revision
+===================
+
+The fence revision is built on the mirroring revision. It takes one tile
+of an enabled pair out of service while its partner answers the queries
+for both, so that the tile can be reloaded without stopping the pair's
+queries, or kept out of use when its memories fail. The top register FENCE
+holds one bit per tile. A pair whose MIRROR bit is set and exactly one of
+whose tiles is fenced is called split, and every query for a split pair
+goes to its unfenced tile. Everything else is as in the mirroring
+revision, except where this section says otherwise.
+
+A fenced tile is out of service for new queries of its pair only. It
+finishes the queries that it holds, answers register reads and takes
+loads like any other tile. Because the fenced tile of a split pair gets no
+query for the pair, it can hold another image than its partner or be
+taking one. The mirroring revision's rules that both tiles of an enabled
+pair hold the same shard, and that a pair is not enabled while only one of
+its tiles takes an image, therefore apply only to pairs that are not
+split.
+
+FENCE register
+--------------
+
+FENCE is at address 0x11 of target 0.
+
+=====  ======  =====  ===============================================
+Bits   Access  Reset  Content
+=====  ======  =====  ===============================================
+0      R/W     0      Fence of tile 0
+1      R/W     0      Fence of tile 1
+2      R/W     0      Fence of tile 2
+3      R/W     0      Fence of tile 3
+4      R/W     0      Fence of tile 4
+5      R/W     0      Fence of tile 5
+31:6   R       0      Zero, writes ignored
+=====  ======  =====  ===============================================
+
+A read returns bits 5:0 of the last write since the last core reset, or
+zero if there was none. A write takes all six bits at once and is answered
+OK with zero data. A fence can therefore be moved from one tile of a pair
+to the other in one write. Every write must also carry the bits of the
+other pairs as they stand, or it lifts or sets their fences as well.
+Software keeps its own copy of FENCE or reads it before the write.
+
+A FENCE write takes effect as a MIRROR write does. It is made at the end
+of the core-side access cycle w, and the credit check uses the new bits
+from cycle w+1 on. A beat is routed by the FENCE and MIRROR bits of the
+cycle in which it is accepted. Every beat taken at q_* after the write's
+response has been received is routed with the new bits, and a beat taken
+before then can be routed by either value.
+
+rst_n clears FENCE on the edge at which it clears MIRROR, and a ring reset
+alone leaves FENCE as it is.
+
+In the base and mirroring revisions FENCE reads zero after any write.
+Software tells the fence revision apart with every MIRROR bit clear. It
+reads FENCE, writes 1 to it, reads it again and then writes back the value
+of the first read. The second read gives 1 only in the fence revision, and
+the last write leaves a fence that was already set as it was. The probe
+changes no routing, because FENCE acts only on enabled pairs.
+
+Routing with fences
+-------------------
+
+In cycle k the credit check uses the FENCE and MIRROR bits and the free
+counts as they stand at the start of k. Each valid lane of the beat with
+tile field f goes to tile d as follows, with p = f >> 1 and g = f xor 1:
+
+- If f is 6 or 7, d is 0, whatever MIRROR and FENCE hold.
+- If f is 0 to 5 and MIRROR bit p is clear, d is f.
+- If MIRROR bit p is set and exactly one of FENCE bits f and g is set, d
+  is the unfenced tile of the two, whatever the free counts.
+- If MIRROR bit p is set and FENCE bits f and g are equal, d follows the
+  pair choice of the mirroring revision.
+
+The beat is accepted in cycle k if, for all six tiles, the number n[t] of
+lanes that go to tile t is at most free[t], which is the mirroring
+revision's rule applied to the chosen tiles. The lanes then enter the
+queues of their tiles in lane order, and every free[t] falls by n[t]. A
+beat that is not accepted charges nothing and is checked again in k+1 with
+the bits and free counts of k+1.
+
+A split pair sends the lanes of both its tiles to one queue. The unfenced
+tile's free count must then cover every lane for the pair, and also the
+lanes for tiles 6 and 7 when the unfenced tile is tile 0. The fenced
+tile's count does not matter, except that a fenced tile 0 still takes the
+lanes for tiles 6 and 7. A beat can therefore be held that the mirroring
+revision would accept, as in the third, fourth and tenth rows of the
+table. The reverse happens with tile 0 fenced. The pair's lanes leave
+tile 0 while the lanes for tiles 6 and 7 stay, so a beat can be accepted
+that the mirroring revision holds (eleventh row). The mirroring revision's
+list of two cases in which a beat is held where the base revision accepts
+it does not apply to a split pair. The base revision accepts the beats of
+the third, fourth, tenth and twelfth rows.
+
+The table gives examples with only tiles 0 and 1 in play. The FENCE
+column gives bits 1:0, and a dash is an invalid lane.
+
+=======  =======  ======  =====  ==========  ===========  ========
+free[0]  free[1]  MIRROR  FENCE  Lane tiles  Lanes go to  Accepted
+                  bit 0   1:0
+=======  =======  ======  =====  ==========  ===========  ========
+2        6        1       00     0, 1, 0, 1  1, 1, 1, 1   yes
+8        3        1       01     0, 1, 0, -  1, 1, 1      yes
+8        2        1       01     0, 0, 1, -  1, 1, 1      no
+0        4        1       10     1, 1, -, -  0, 0         no
+4        4        1       10     0, 1, 1, 0  0, 0, 0, 0   yes
+3        1        1       01     6, 1, 7, -  0, 1, 0      yes
+3        0        1       01     6, 0, 7, -  0, 1, 0      no
+5        3        1       11     1, 1, -, -  0, 0         yes
+5        3        0       01     0, 1, 0, 1  0, 1, 0, 1   yes
+2        5        1       10     1, 1, 6, -  0, 0, 0      no
+1        1        1       01     0, 6, -, -  1, 0         yes
+2        2        1       01     0, 0, 1, 1  1, 1, 1, 1   no
+=======  =======  ======  =====  ==========  ===========  ========
+
+The first row is the mirroring revision's pair choice, for comparison. In
+the third row the mirroring revision would send all three lanes to tile 0
+and accept the beat, but tile 0 is fenced and tile 1 has room for two. In
+the fourth row tile 1 is fenced and tile 0 has no free entry, so the beat
+waits for tile 0's credits. In the sixth and seventh rows the lanes for
+tiles 6 and 7 stay with the fenced tile 0. The eighth and ninth rows show
+that FENCE changes nothing with both tiles fenced or with the pair's
+MIRROR bit clear. In the tenth row tile 0 must take the lane for tile 6
+beside both lanes for tile 1, where the mirroring revision would send the
+lanes for tile 1 to tile 1 and accept. In the eleventh row the mirroring
+revision keeps both lanes on tile 0 and holds the beat. In the last row
+the base and mirroring revisions place two lanes on each tile and accept.
+
+Results of a fenced pair carry the addressed tile, as in the query, like
+every redirected result of the mirroring revision.
+
+Reloading a fenced tile
+-----------------------
+
+A tile f of pair p is reloaded while its partner g serves the pair as
+follows. MIRROR bit p is set throughout, and every FENCE write keeps the
+bits of the other pairs.
+
+1. Set FENCE bit f and clear bit g. From w+1 every query for the pair goes
+   to tile g.
+2. Wait until the result has arrived of every query with tile field f or
+   g that was offered at q_* before the write's response was received, and
+   when f is 0 also of every such query with tile field 6 or 7. Tile f then
+   holds no query, so its STATUS shows bit 2 set and bit 1 clear, and bit 0
+   still tells whether its old image is complete. The results are what
+   shows that the tile is drained. STATUS alone does not, because bit 2
+   sees only the contexts, and a query can wait in the tile's spine queue
+   or input buffer while every context is idle.
+3. Send the image in packets whose masks name tile f alone. When f is 0,
+   no query for tiles 6 or 7 is sent from step 1 until the load is
+   finished, because tile 0 takes them whatever FENCE holds, and they would
+   wait behind its load and at last hold the query stream. When f is 1,
+   tile 0 answers them as usual.
+4. Read tile f's STATUS with requests that enter at ring_in after ld_* has
+   taken the last beat of the final packet, until a read gives bit 0 set
+   and bit 1 clear. The load is then finished. A read that finds the last
+   beats still on their way to the tile is repeated. For an image of seven
+   beats or more, as every full image is, the finished state is never read
+   too early, because the tile has taken the image's first header, which
+   clears bit 0, by the time ld_* has taken the image's seventh beat. When
+   no other load shares the stream, the first read at the func clocks
+   already gives the finished state (design specification, section Tile
+   fence revision).
+5. If tile f now holds the same image as tile g, clear FENCE bit f. The
+   pair choice of the mirroring revision then applies from w+1.
+
+If the new image differs from tile g's, step 5 moves the fence instead.
+One write sets bit g and clears bit f. Queries accepted before w+1 were
+sent to tile g and are answered from the old image, and queries accepted
+from w+1 go to tile f and are answered from the new one. Every query
+offered after the write's response was received is therefore answered
+from the new image. Tile g is then drained and reloaded by steps 2 to 4
+with the roles swapped, and bit g is cleared.
+
+A tile whose memories fail stays fenced for good. Its partner answers for
+the pair, and the failed tile still answers register reads. The partner
+can then be reloaded only while no query for the pair is sent, because
+fencing it as well returns the pair to the plain pair choice.
+
+Where requests meet
+-------------------
+
+The rows below add to the tables of the base and mirroring revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A fence set while the fenced tile holds queries
+     - Queries accepted before w+1 stay in the queues that they entered.
+       The fenced tile admits and answers its own as before, and its
+       results and register counts are those of any tile. Beats accepted
+       from w+1 send every lane for the pair to the partner. No query is
+       lost or answered twice. The fenced tile's queue still returns
+       credits, which the routing of the pair's lanes ignores.
+   * - A reload of a fenced tile while its partner serves, and the fence
+       cleared after it
+     - As given in Reloading a fenced tile. The first header may be sent
+       once the results of step 2 have arrived. If a header is sent
+       earlier, each query still held by the tile follows the base
+       revision's rules for a load and queries at one tile, so it can get
+       UNLOADED or an answer from the new image. FENCE bit f may be
+       cleared once a read of step 4 has shown the finished state. Queries
+       accepted from w+1 of that write follow the pair choice and can go
+       to either tile.
+   * - Both tiles of an enabled pair fenced
+     - FENCE changes nothing for the pair. Lanes follow the pair choice of
+       the mirroring revision, so both tiles take queries. Software that
+       needs both tiles out of service stops sending queries for the pair.
+       A fence is moved to the partner in one write, so that the pair does
+       not pass through this state.
+   * - A fence on a pair whose MIRROR bit is clear
+     - FENCE changes nothing. Every lane goes to its addressed tile, the
+       fenced one included. The bit is kept, and it acts from w+1 of a
+       later write that sets the pair's MIRROR bit.
+   * - MIRROR bit cleared while one tile of its pair is fenced
+     - From w+1 of the MIRROR write each lane goes to its addressed tile,
+       so the fenced tile takes its own queries again. If it is taking an
+       image, they follow the base revision's rules for a load and queries
+       at one tile, and once its queues are full they hold the query
+       stream. FENCE keeps its bits.
+   * - A FENCE write and a MIRROR write
+     - One request is outstanding at a time, so the writes take effect in
+       the order of their requests, each from its own w+1. A beat accepted
+       between the two is routed by the new value of the first and the old
+       value of the second. A pair enabled with one tile already fenced is
+       written FENCE first, so that its lanes never follow the plain pair
+       choice. The fenced tile is then drained as in step 2, counting the
+       queries with its tile field, and for tile 0 also those with tile
+       field 6 or 7, that were offered before the MIRROR write's response
+       was received.
+   * - A fence set while the partner takes an image
+     - Every lane for the pair goes to the loading partner. The queries
+       wait behind its load, and once its queues are full a beat with a
+       lane for the pair holds the query stream until the load ends.
+       Software does not fence a tile while its partner loads.
+   * - Queries for tiles 6 and 7 while tile 0 is fenced
+     - They are charged to tile 0, which answers them with status TILE,
+       whatever FENCE and MIRROR hold. While tile 0 takes an image they
+       wait behind its load, as in the base revision.
+   * - A fenced tile and loads or register reads
+     - The loader does not read FENCE. A load goes to the tiles named by
+       its header's mask, fenced or not. STATUS, ANSWERED and STEPS of a
+       fenced tile read as for any tile.
+   * - A core reset around a FENCE write
+     - The reset clears FENCE and MIRROR, unloads every tile and drops the
+       queries in flight, as in the base revision. A FENCE write answered
+       CORE_RESET has no effect, and a write completed before the reset is
+       cleared by it. After the reset the engine routes as the base
+       revision until MIRROR is written, and a FENCE written first takes
+       effect with that MIRROR write. A tile kept fenced for failed
+       memories is fenced again by software before its pair is enabled.
+   * - A FENCE write dropped by a ring reset
+     - A ring reset leaves FENCE as it is. The write is either made with
+       its own data or not made at all. Which of the two happens is
+       settled while ring_rst_n is low for its minimum length, so software
+       learns it by reading FENCE back once ring_in_ready has risen again.
+
+Equality with the mirroring revision
+------------------------------------
+
+While FENCE is zero, every lane goes where the mirroring revision sends
+it, and the accept rule is the mirroring revision's. In func mode (scan_en
+and test_mode low), an engine whose FENCE has stayed zero since its last
+core reset therefore behaves cycle for cycle like the mirroring revision
+at every engine port and every tile port, and every bank grants in the
+same cycles to the same contexts. At the ring ports this holds when
+ring_clk has the same phase against clk in both revisions. A read of FENCE
+gives zero and a write of zero is answered OK in both revisions, so ring
+traffic that leaves FENCE clear gives the same responses. The same routing
+holds while FENCE is not zero but no pair is split, although a read of
+FENCE then returns its bits. The top's scan chains also hold the flops
+that the revision adds, so in shift and capture scan_out differs.

@@ -871,6 +871,202 @@ What the composition leaves unchecked:
 - The composition covers the RTL. The routed netlist of the ECO is proved
   equal to the revision's RTL on its own (make eco-layout-equivalence).
 
+Tile fence revision
+===================
+
+The fence revision is a third revision. It takes one tile of a mirrored
+pair out of service while its partner answers for both, to reload the
+tile's shard without stopping the pair's queries or to retire a tile whose
+SRAM fails. The top register FENCE (address 0x11 of target 0) holds one bit
+per tile. For a pair whose MIRROR bit is set and exactly one of whose tiles is
+fenced, every lane for the pair goes to the unfenced tile whatever the free
+counts, and the accept rule stays that of the mirroring revision. With
+both or neither tile fenced, or the MIRROR bit clear, FENCE changes
+nothing. The interface specification, section Tile fence revision, gives
+the rules and the reload procedure.
+
+The revision is made as a metal-only ECO on the routed layout of the
+mirroring revision, onto spare cells that the base holds: scan flops on
+both clocks, two-input gates, AOI and OAI, XOR, MUX2, inverters and
+buffers. The logic is therefore kept to a few flops and plain gates. It
+adds no pipeline stage, and only the override itself enters the credit
+loop. The RTL is a second patch set (eco/fence) applied after the
+mirroring patches. make fence-rtl builds the patched copy, and make
+fence-cells synthesizes the dispatcher and the top registers of both
+revisions.
+
+Logic
+-----
+
+The mirroring revision's top ring node carries only three write data bits,
+one per pair, so FENCE needs three more on each side of the crossing. The
+counts below are our estimate from the RTL, for three pairs.
+
+=====================================  ================  =====================================
+Part                                   Flops             Gates
+=====================================  ================  =====================================
+FENCE register                         6 on clk          6 MUX2 to hold, 6 AND2 to clear
+Ring node write data bits 5:3          3 on ring_clk,    6 MUX2 to hold
+                                       3 on clk
+Decode and read-back of 0x11           none              about 10 two-input gates and AO21
+Pair override, off the loop            none              3 XOR2, 3 inverters, 9 AND2
+Pair override, in the loop             none              6 OR2, or AO21 in place of the
+                                                         enable gates
+Total                                  12                about 50
+=====================================  ================  =====================================
+
+The nine new clk flops join the top's clk chains and the three ring_clk
+flops join its ring_clk chain, each on an existing clock leaf, as in the
+mirroring ECO.
+
+Override in the credit loop
+---------------------------
+
+For each pair the credit check forms two choice signals, even_ahead and
+odd_ahead, from the comparison of the pair's free counters gated by the
+MIRROR bit. In the fence revision the gate takes a pair enable that is
+clear when exactly one tile is fenced, and a forcing term is ORed after
+it::
+
+    split       = MIRROR[p] & (FENCE[2p] ^ FENCE[2p+1])
+    even_ahead  = (MIRROR[p] & !split & (free[2p] > free[2p+1])) | (split & FENCE[2p+1])
+    odd_ahead   = (MIRROR[p] & !split & (free[2p] < free[2p+1])) | (split & FENCE[2p])
+
+split, the enable and both forcing terms come from register bits that
+change only on ring writes, so they settle early in the cycle and stay off
+the loop. The loop gains only the OR after each comparison, which lies
+between the comparison and the redirected tile bit that feeds the base's
+credit check in the routed mirroring revision. Where the routed comparison
+ends in a gate that takes the MIRROR bit, a spare AO21 can take over that
+gate's loads at the same depth. Otherwise a spare OR2 is added after it.
+
+The mirroring revision's loop kept +29.2 ps at SS (run signoff-6). We
+estimate the override at 10 to 15 ps where an AO21 takes over the enable
+gate, and 25 to 40 ps where an OR2 is added, the wire to the spare cell
+included. An added OR2 can thus leave the loop without margin. The spare
+cells for the override must sit beside the pair comparison, in the
+dispatcher's placement region at the west end of the spine. These figures are estimates, and no layout of the revision
+has been made.
+
+Reload completion
+-----------------
+
+The reload procedure of the interface specification reads the reloaded
+tile's STATUS until it shows the image finished. Software needs to know
+that a finished reading never comes too early, and it helps to know when
+the first read already gives it. We counted both from the registers of the
+RTL along the paths below, with the hops of Latencies and credits. A probe
+simulation of the RTL, which is not kept in the run table, loaded 300
+images at the func clocks and 600 at each of three slower clk periods. It
+reached the bounds below in every column and never passed them.
+fence_reload is to check them.
+
+A finished reading never comes early for an image of seven beats or more,
+whatever the clocks. Once ld_* has taken a beat, at most one older beat is
+left in the skid buffer, because its ready counts the beat that may still
+arrive. The reloaded tile holds four loader credits, so at most four of
+its beats have been accepted and not yet consumed. At most six beats of an
+image therefore lie between ld_* and the tile. By the time ld_* has taken
+the seventh, the tile has consumed the first, its header, and cleared its
+loaded flag. The flag stays clear until the last beat of the final packet
+is consumed.
+
+The last beat is taken at ld_* in clk cycle L, for a tile in column c
+with its contexts idle and the image alone in the load stream. Either it
+is alone in the skid buffer in L+1 and waits for the oldest credit in
+flight, or one beat is ahead of it, no beat was accepted in L, and it
+waits for the second oldest. In both cases that credit was taken by L-3,
+so with the round trip of 10-2c cycles it is usable again by L+7-2c. The
+beat reaches the tile 3-c cycles after it is accepted and is consumed two
+cycles later. STATUS thus shows the finished image from clk cycle L+13-3c
+on, which is L+13 in column 0.
+
+A read request is at column node c's input 1+c ring_clk cycles after the
+edge that took it at ring_in. The node holds it from the next edge and
+raises its request one cycle later, 3+c ring_clk periods after that edge.
+The request then spends two clk edges in its synchronizer, the node's core
+side registers it onto rg_valid, and the tile registers rg_valid before
+STATUS is sampled. The read therefore samples the tile no sooner than 3+c
+ring_clk periods plus three clk periods after it entered. A read that
+entered after cycle L sees the finished image at once when 3+c ring_clk
+periods are at least 8-3c clk periods. Column 0 is the worst case, where
+clk must run at least 8/3 times as fast as ring_clk, which is 267 MHz with
+ring_clk at 100 MHz. At the func clocks three ring_clk periods are 30 ns
+against 7.2 ns for eight clk periods, so the first read gives the finished
+image. In the probe every first read did so with clk at 8/3 of ring_clk,
+and some failed at 2.2 and 1.7 times. Software then goes on reading, as
+the procedure allows in any case.
+
+Tests
+-----
+
+The fence bench (``eco/fence/tb/wmr_fence_tb.sv``) runs on the fence
+revision's patched copy and checks every result against the images and
+every routing that the writes so far allow. Each directed run has one or
+more wrong reference rules that must make it fail. ``make fence-tests``
+runs them all, and ``make fence-grant-trace`` the grant traces. The
+mirroring run mirror_register writes 7 to address 0x11 and expects zero,
+so it fails on the fence revision and is not among its runs.
+
+=====================  ==============================================================
+Run                    What it checks
+=====================  ==============================================================
+fence_rule_table       The twelve routing examples of the interface specification,
+                       one beat each, lanes and accept.
+fence_override         Ten cases with one tile of an enabled pair fenced.
+fence_both             Both tiles of a pair fenced, routing as the mirroring
+                       revision.
+fence_no_mirror        A fence on a pair whose MIRROR bit is clear, and its effect
+                       once a later MIRROR write sets the bit.
+fence_mirror_clear     MIRROR cleared while tile 0 is fenced and loading. Its
+                       queries wait behind the load and a beat for it holds the
+                       stream.
+fence_far_tiles        Lanes for tiles 6 and 7 with tile 0 or tile 1 fenced, held
+                       or accepted on tile 0's count, and waiting behind tile 0.
+fence_drain            A fence set while tile 0 holds 18 queries. The fenced tile
+                       answers them, and STATUS and STEPS are read back.
+fence_write_hold       A held beat accepted between a FENCE write's request and its
+                       response is routed by the bits of its accept cycle.
+fence_reload           The reload procedure on tile 2 with the same image while
+                       tile 3 serves, and the fence cleared after it.
+fence_serving          Pair 0 moved from one image to another under traffic: tile 0
+                       fenced and loaded, the fence moved to tile 1 in one write,
+                       tile 1 loaded, the fence cleared. Every result of the pair
+                       is checked, and none may be UNLOADED.
+fence_register         Reset value, read-back of bits 31:6, other targets, the
+                       order of a FENCE and a MIRROR write, a move in one write,
+                       and the revision probe, which leaves a standing fence.
+fence_core_reset       A core reset before and after a FENCE write's response.
+fence_ring_reset       A ring reset inside a FENCE write at 12 phases, each write
+                       made or lost and read back.
+fence_skewed           The skewed workload with one tile of each pair fenced, and
+                       its results a cycle.
+fence_zero,            FENCE written to zero, or to values that split no pair,
+fence_unsplit          under traffic. They are also identity runs.
+Identity               The base bench's nine runs, four mirroring runs, fence_zero
+                       and fence_unsplit give the same trace of every engine and
+                       tile port on the mirroring and fence revisions. fence_skewed
+                       must give a different one.
+Grant traces           The dispatcher model with FENCE against the fence RTL over
+                       the whole workload, with FENCE written while queries are in
+                       flight, in every cycle. A model that ignores FENCE, and a
+                       copy of the RTL whose split term is an OR, must fail.
+=====================  ==============================================================
+
+Run fence-rtl-1 gave 61 passed and 0 failed in ``make fence-tests``, and
+every seed of the grant traces matched in every cycle. With one tile of
+each pair fenced, the skewed workload gives 1.986 results a cycle when
+the even tiles are fenced and 1.962 when the odd ones are, against 3.995
+with no fence.
+
+These parts of the reviewed cases are not tested: a header sent before a
+drain ends, the drain counted from a MIRROR write that splits a pair
+already fenced, a fence set while the partner takes an image, a beat
+checked between a FENCE and a MIRROR write, the drain of an unloaded
+tile, a core reset under traffic and a ring reset under traffic. The
+reload runs read STATUS once after the last beat and do not poll. No
+proof of the fence dispatcher with FENCE clear has been made.
+
 Verification
 ============
 

@@ -500,3 +500,13 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - design specification, section Shard mirroring revision
+   * - fence-rtl-1
+     - wmr_engine, fence
+     - make fence-tests fence-grant-trace on the fence revision's patched copy: 61 passed, 0 failed (16 directed runs, 29 wrong rules, 15 identity runs against the mirroring revision and one that must differ); grant traces on four seeds with FENCE patterns matched in every cycle, the model that ignores FENCE and the broken RTL failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - design specification, section Tile fence revision

@@ -25,7 +25,7 @@ function_lane() {
 }
 
 # MODEL LANE
-# The mutant proofs and the mirroring revision's runs and proofs follow the grant traces.
+# The mutant proofs and the mirroring and fence revisions' runs and proofs follow the grant traces.
 model_lane() {
     run_step grant_trace make grant-trace RUN_CPUS=4-7 THREADS=4
     run_step mutant_proofs make mutant-proofs RUN_CPUS=4-7 THREADS=4
@@ -33,6 +33,8 @@ model_lane() {
     run_step eco_tests make eco-tests RUN_CPUS=4-7 THREADS=4
     run_step eco_mutant_tests make eco-mutant-tests RUN_CPUS=4-7 THREADS=4
     run_step eco_composition make eco-composition RUN_CPUS=4-7 THREADS=4
+    run_step fence_tests make fence-tests RUN_CPUS=4-7 THREADS=4
+    run_step fence_grant_trace make fence-grant-trace RUN_CPUS=4-7 THREADS=4
 }
 
 # LAYOUT LANE
