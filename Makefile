@@ -143,9 +143,10 @@ $(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.odb flow/engine_picture.tcl
 	@env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/engine_picture.tcl > $(ENGINE_DIR)/final_picture.log 2>&1
 
-pictures: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png $(ENGINE_DIR)/placed.png $(ENGINE_DIR)/final.png
+pictures: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png $(ENGINE_DIR)/placed.png $(ENGINE_DIR)/final.png $(ENGINE_DIR)/spares.png
 	mkdir -p doc/pictures
 	cp $(TILE_DIR)/placed.png doc/pictures/tile_placed.png
 	cp $(TILE_DIR)/final.png doc/pictures/tile_routed.png
 	cp $(ENGINE_DIR)/placed.png doc/pictures/engine_placed.png
 	cp $(ENGINE_DIR)/final.png doc/pictures/engine_routed.png
+	cp $(ENGINE_DIR)/spares.png doc/pictures/engine_spares.png

@@ -405,11 +405,14 @@ Hold buffers                    repair after the clock tree,      2,177     43
 Layout additions                                                  7,840     6,469
 ==============================  ================================  ========  ======
 
-The planned top size is therefore::
+The base also holds spare cells for changes in metal alone (section Spare
+cells), 846 spare cells and 180 tie cells. The planned top size is
+therefore::
 
-    40,748 synthesized + 6,469 added by the layout = 47,217 cells
+    40,748 synthesized + 6,469 added by the layout + 1,026 spare and tie cells
+    = 48,243 cells
 
-We plan the top at 47,200 cells, the sum rounded to the nearest hundred,
+We plan the top at 48,200 cells, the sum rounded to the nearest hundred,
 with no margin added. Setup repair and the rebuilt gates give 4,933 of the
 additions, and they change from one layout to the next. The cell check
 holds the top within 20% of the plan, which is 37,760 to 56,640 cells, and
@@ -653,6 +656,69 @@ in a fence at the west end of the spine, from x = 8.64 to 36.29 um over
 the spine's height. It held 2,141 cells on the placed engine, first run,
 and its spare room is kept for the mirroring change. The collector is not
 fenced, and the placer put it near the middle of the spine.
+
+Spare cells
+-----------
+
+A late fix to a released engine is made in metal alone, with cells that
+the base already holds. The base top therefore carries 30 islands of
+spare cells, placed by the flow's spares stage after global placement and
+before the clock tree. Each island holds the cells that a small change to
+the top's control logic needs:
+
+===========================  =====================  =========  =======
+Kind                         Cell                   An island  In all
+===========================  =====================  =========  =======
+Scan flop                    SDFHx1                 2          66
+Two-input NAND and NOR       NAND2x1, NOR2x1        3 each     180
+Two-input AND and OR         AND2x2, OR2x2          1 each     60
+AOI21 and OAI21              AOI21x1, OAI21x1       2 each     120
+AOI22 and OAI22              AOI22x1, OAI22x1       2 and 1    90
+XOR and XNOR                 XOR2x1, XNOR2x1        1 each     60
+Multiplexer                  AO22x1                 2          60
+Inverter                     INVx1                  3          90
+Buffers                      BUFx2, BUFx4           1 and 2    90
+Hold delay                   HB3xp67                1          30
+Tie low                      TIELOx1                6          180
+===========================  =====================  =========  =======
+
+The kit has no two-input multiplexer cell, so AO22 with a spare inverter
+on its select stands in for one. The three islands beside the top ring
+node have two more scan flops each, on clk, beside their two on ring_clk,
+because a change to the ring node's write path needs flops in both
+domains. The 846 spare cells and 180 tie cells are 2.1% of the top's
+cells.
+
+.. image:: pictures/engine_spares.png
+   :width: 100%
+   :alt: The placed spine with the 30 spare-cell islands highlighted, twelve in the dispatcher's fence at the west end
+
+The islands are placed by this rule:
+
+- twelve inside the dispatcher's fence, in three columns and four rows,
+  because the credit check is the logic most likely to change and a
+  change there must stay inside the fence to keep the loop short;
+- three beside the top registers and three beside the top ring node, each
+  8 um apart around the unit's mean cell position;
+- twelve along the rest of the spine, about 44 um apart, alternating
+  between its north and south halves, which also give the buffers that a
+  signal needs to cross the spine.
+
+The first plan had six islands in the fence and 22 along the spine, with
+one BUFx4 each. The fence revision's mapping onto it (run fence-eco-1)
+ran out of gates inside the fence and of strong buffers along the spine,
+so the later cells came from far islands, and the worst path through the
+fence logic missed by 1,245 ps. The mix and the rule above come from that
+run.
+
+Every input of a spare cell is tied low through the island's tie cells,
+12 inputs a tie cell, and every output is left open. The spare flops take
+their clock, scan_en and scan chain like every other flop, so they are
+sinks of the clock tree and are stitched into the top's chains. Spare
+gates and their tie nets are marked do-not-touch, so that no repair
+sizes, buffers or removes them. A spare is named after its island and
+kind (spare_07_xor2_0), its tie cells after the island (spare_07_tie_0),
+and their nets spare_07_low_0.
 
 Clock plan
 ----------

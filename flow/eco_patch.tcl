@@ -348,11 +348,11 @@ proc function_key {side net} {
 
 # ENDPOINTS
 # Register inputs but the clock, tile inputs but the clock and scan pins, and outputs but the
-# scan outputs, which the layout rewires.
+# scan outputs, which the layout rewires. The base's spare flops belong to no netlist.
 set base_register [dict create]
 foreach key [array names cell_master base,*] {
     set inst [string range $key 5 end]
-    if {$kind($cell_master($key)) eq "register"} {
+    if {$kind($cell_master($key)) eq "register" && ![string match spare_* $inst]} {
         dict set base_register [register_name $inst] $inst
     }
 }

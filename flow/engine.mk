@@ -51,7 +51,8 @@ $(eval $(call engine_stage,taps,$(ENGINE_DIR)/floorplan.odb,$(ENGINE_DIR)/taps.o
 $(eval $(call engine_stage,grid,$(ENGINE_DIR)/taps.odb,$(ENGINE_DIR)/grid.odb))
 $(eval $(call engine_stage,scan_swap,$(ENGINE_DIR)/grid.odb,$(ENGINE_DIR)/scan_swap.odb))
 $(eval $(call engine_stage,global_place,$(ENGINE_DIR)/scan_swap.odb,$(ENGINE_DIR)/global_place.odb))
-$(eval $(call engine_stage,scan_stitch,$(ENGINE_DIR)/global_place.odb,$(ENGINE_DIR)/scan_stitch.odb))
+$(eval $(call engine_stage,spares,$(ENGINE_DIR)/global_place.odb,$(ENGINE_DIR)/spares.odb))
+$(eval $(call engine_stage,scan_stitch,$(ENGINE_DIR)/spares.odb,$(ENGINE_DIR)/scan_stitch.odb))
 $(eval $(call engine_stage,detail_place,$(ENGINE_DIR)/scan_stitch.odb,$(ENGINE_DIR)/placed.odb))
 $(eval $(call engine_stage,placed_timing,$(ENGINE_DIR)/placed.odb,$(ENGINE_DIR)/reports/placed_summary.txt))
 $(eval $(call engine_stage,congestion,$(ENGINE_DIR)/placed.odb,$(ENGINE_DIR)/reports/engine_congestion.rpt))
@@ -65,6 +66,15 @@ $(ENGINE_DIR)/placed.png: $(ENGINE_DIR)/picture.stamp
 	@echo "picture of the placed engine, log in $(ENGINE_DIR)/picture.log"
 	@env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/engine_picture.tcl > $(ENGINE_DIR)/picture.log 2>&1
+
+# SPARE CELLS PICTURE
+# The placed spine with the spare cells highlighted. The highlight needs OpenROAD's GUI, which
+# runs off screen.
+$(ENGINE_DIR)/spares.png: $(ENGINE_DIR)/placed.odb flow/engine_spares_picture.tcl
+	@echo "picture of the spare cells, log in $(ENGINE_DIR)/spares_picture.log"
+	@env $(ENGINE_ENV) FLOW_PICTURE_DEF=$(ENGINE_DIR)/placed.def FLOW_PICTURE=$@ FLOW_PICTURE_AREA="0 170 532.224 227.5" \
+	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -gui -no_splash flow/engine_spares_picture.tcl > $(ENGINE_DIR)/spares_picture.log 2>&1
+	@test -s $@
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed engine, before the clock tree.

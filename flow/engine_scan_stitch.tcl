@@ -1,5 +1,5 @@
 source [file dirname [info script]]/engine_open.tcl
-open_engine_stage global_place
+open_engine_stage spares
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
