@@ -1,0 +1,54 @@
+# EQUIVALENCE OF THE FENCE LAYOUT
+# The fence engine's last netlist, written from its finished database, is proved equal to the
+# fence RTL by eqcheck, with the synthesis stages of that RTL as hints and the base engine's
+# job settings, since the clocks, scan ports and tiles are the same. The recipes are those of
+# tools.mk.
+FENCE_LAYOUT_EQUIVALENCE_DIR = $(FENCE_DIR)/equivalence/engine
+FENCE_LAYOUT_EQUIVALENCE_RTL = $(addprefix $(FENCE_SRC)/,$(ENGINE_RTL))
+FENCE_LAYOUT_EQUIVALENCE_SDC = $(FENCE_SRC)/$(ENGINE_SDC)
+
+.PHONY: fence-layout-equivalence
+
+# STAGES OF SYNTHESIS
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/stages.stamp: $(FENCE_NETLIST) FORCE
+	$(call stamp_inputs,$(FENCE_NETLIST) $(FENCE_LAYOUT_EQUIVALENCE_RTL) $(FENCE_LAYOUT_EQUIVALENCE_SDC) $(EQUIV_STAGES_SCRIPT) $(SYNTH_SCRIPT),$(ENGINE))
+
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/synth.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/stages.stamp
+	$(call synthesis_stages,$(ENGINE),$(FENCE_LAYOUT_EQUIVALENCE_RTL),$(FENCE_LAYOUT_EQUIVALENCE_SDC),$(SIGNOFF_DIR),$(ENGINE_LIBS),$(ASAP7_DONT_USE_SYNTH),$@,func,$(FENCE_LAYOUT_EQUIVALENCE_DIR)/stages)
+	@cmp -s $@ $(FENCE_NETLIST) || echo "warning: the stages come from a netlist other than $(FENCE_NETLIST) and guide the proof less"
+
+# REFERENCE
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/reference.stamp: $(FENCE_NETLIST) FORCE
+	$(call stamp_inputs,$(FENCE_LAYOUT_EQUIVALENCE_RTL) $(ENGINE_LIBS),$(ENGINE) $(EQUIVALENCE_OMIT_PORTS))
+
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/reference.stamp
+	$(call equivalence_reference,$(ENGINE),$(FENCE_LAYOUT_EQUIVALENCE_RTL),$(ENGINE_LIBS),$(EQUIVALENCE_OMIT_PORTS),$@)
+
+# FINISHED NETLIST
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/netlist.stamp: $(FENCE_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(FENCE_LAYOUT_DIR)/final.odb flow/write_netlist.tcl,$(EQUIVALENCE_OMIT_PORTS))
+
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/netlist.stamp
+	@echo "finished netlist of the fence engine, log in $(FENCE_LAYOUT_EQUIVALENCE_DIR)/write_netlist.log"
+	@mkdir -p $(@D)
+	@env FLOW_NETLIST_DB=$(FENCE_LAYOUT_DIR)/final.odb FLOW_NETLIST=$(FENCE_LAYOUT_EQUIVALENCE_DIR)/final.v \
+	  FLOW_CHECK_NETLIST=$@ FLOW_CHECK_OMIT_PORTS="$(EQUIVALENCE_OMIT_PORTS)" \
+	  $(call place_and_route,flow/write_netlist.tcl,$(FENCE_LAYOUT_EQUIVALENCE_DIR)/write_netlist.log)
+
+# JOB
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.stamp: FORCE
+	$(call stamp_inputs,$(call equivalence_template,engine) $(ENGINE_LIBS),$(THREADS))
+
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.yaml: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.stamp
+	$(call equivalence_job,$(call equivalence_template,engine),$(ENGINE_LIBS),$@)
+
+# PROOF
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.stamp: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v \
+  $(FENCE_LAYOUT_EQUIVALENCE_DIR)/synth.v $(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.yaml FORCE
+	$(call stamp_inputs,$(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v.boxes \
+	  $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v $(FENCE_LAYOUT_EQUIVALENCE_DIR)/synth.v $(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.yaml,)
+
+$(FENCE_LAYOUT_EQUIVALENCE_DIR)/verdict.txt: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.stamp
+	$(call prove_equal,$(FENCE_LAYOUT_EQUIVALENCE_DIR),$(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.log,$@)
+
+fence-layout-equivalence: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/verdict.txt
