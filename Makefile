@@ -17,6 +17,7 @@ include eco/tests.mk
 include eco/layout.mk
 include eco/fence.mk
 include eco/fence/tests.mk
+include eco/fence/layout.mk
 include flow/handoff.mk
 
 SIGNOFF = signoff

@@ -1063,6 +1063,20 @@ image. In the probe every first read did so with clk at 8/3 of ring_clk,
 and some failed at 2.2 and 1.7 times. Software then goes on reading, as
 the procedure allows in any case.
 
+Layout
+------
+
+The revision is a change in metal alone on the mirroring revision's finished layout
+(``make fence-layout``). A patch stage maps the fence logic onto the base's spare cells, each the
+free spare of its kind nearest the logic it joins, and cuts and remakes only the connections that
+change. The stage stops on any cell added, removed, resized or moved, on any router marker and on
+negative slack. Its register and decode terms that reach the credit check are held in spare flops
+of their own (the FENCE address match and three FENCE terms a pair), because a term that passes
+more than one gate after its flop arrives too late at the pair choice gates. The forcing term of
+a split pair then enters the credit loop through one spare OR2 on each choice. That gate costs
+about 55 ps against the loop's +34.8 ps in the mirroring revision, so the layout misses timing
+by 35.7 ps (run fence-eco-2, whose trials are recorded in ``runs/fence_eco.rst``).
+
 Tests
 -----
 

@@ -510,3 +510,46 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - design specification, section Tile fence revision
+   * - spares-1
+     - wmr_engine, base and mirroring
+     - GDS; first spare plan, 34 islands (6 in the dispatcher's fence), 822 spare and 170 tie cells; mirroring ECO 126 cells added, 0 moved
+     - +49.5 base, +26.2 ECO
+     - 0
+     - +4.9 base, +5.8 ECO
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+
+   * - spares-2
+     - wmr_engine, base and mirroring
+     - GDS; the spare plan of the design specification, 30 islands (12 in the fence), 846 spare and 180 tie cells; mirroring ECO 128 cells added, 0 moved; credit loop +100.3 base, +34.8 ECO
+     - +25.3 base, +25.4 ECO
+     - 0
+     - +3.5 base, +6.3 ECO
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+
+   * - fence-eco-1
+     - wmr_engine, fence
+     - trials 1a to 1e of the fence in metal alone on spares-1: no cell changed, 0 router markers, negative slack in each
+     - -294.4 best
+     - n/a
+     - +5.8
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+
+   * - fence-eco-2
+     - wmr_engine, fence
+     - trials 2a to 2s on spares-2; the committed mapping 2l uses 155 spare cells, reroutes 264 nets on M1 to M7 and misses in the credit loop
+     - -35.7 (2l)
+     - n/a
+     - +6.3
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`

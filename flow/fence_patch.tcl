@@ -1,0 +1,530 @@
+source [file dirname [info script]]/engine_open.tcl
+source [file dirname [info script]]/eco_open.tcl
+
+# MIRRORING REVISION
+read_corner_views
+read_db $::env(FLOW_BASE_DIR)/final.odb
+set ::clock_tree_built 1
+read_tree_constraints
+set_engine_layers
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_BASE_DIR)/final.spef
+}
+refresh_engine_constraints
+report_corners mirroring
+
+# Every cell but fill is listed with its master and place, and every signal net with its pins,
+# for the checks at the end and the routing of the nets that change.
+set listing [open $::env(FLOW_STAGE_DIR)/base_cells.txt w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} continue
+    puts $listing [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+}
+close $listing
+set listing [open $::env(FLOW_STAGE_DIR)/base_nets.txt w]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    puts $listing [list [$net getName] [net_pins $net]]
+}
+close $listing
+
+# NETS OF THE REVISION
+# Registers are found by their RTL names. The logic around them is read from the netlist and
+# checked for the form that the change relies on, so that a different synthesis stops here.
+
+proc cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "fence_patch: no cell $name"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "fence_patch: [$inst getName]/$pin is open"
+    }
+    return $net
+}
+
+proc register {name} {
+    set block [ord::get_db_block]
+    foreach kind {DFFE_PP DFF_P} {
+        set inst [$block findInst "$name\$_${kind}_"]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "fence_patch: no register $name"
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "fence_patch: [$net getName] has no driver"
+}
+
+proc master_of {inst} {
+    [$inst getMaster] getName
+}
+
+# The net that an inverter makes of a register's QN, which is the register's value.
+proc true_value {flop} {
+    set qn [pin_net $flop QN]
+    foreach iterm [$qn getITerms] {
+        set inst [$iterm getInst]
+        if {[string match INV* [master_of $inst]] && [[$iterm getMTerm] getName] eq "A"} {
+            return [pin_net $inst Y]
+        }
+    }
+    return ""
+}
+
+# A register with an enable is a mux into D: AO32 with the hold select and the register's own
+# value on A, and the data and the load select on B.
+proc enable_mux {flop} {
+    set gate [driver [pin_net $flop D]]
+    if {![string match AO32* [master_of $gate]]} {
+        error "fence_patch: the enable of [$flop getName] is [master_of $gate], not AO32"
+    }
+    set own [true_value $flop]
+    if {[pin_net $gate A2] ne $own || [pin_net $gate A3] ne $own} {
+        error "fence_patch: [$flop getName] does not hold through A2 and A3 of [$gate getName]"
+    }
+    return [list [pin_net $gate A1] [pin_net $gate B2] [pin_net $gate B1]]
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SPARE CELLS
+# Spares are found by their names, island and kind. Each new gate takes the free spare of its
+# kind nearest the middle of the cells that it connects to, new ones included.
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_([a-z0-9_]+)_[0-9]+$} [$inst getName] -> kind]} continue
+    if {$kind eq "tie"} continue
+    if {$kind in {flop core_flop}} {
+        set clock [pin_net $inst CLK]
+        set kind [expr {[string match *ring_clk* [$clock getName]] ? "ring_flop" : "clk_flop"}]
+    }
+    dict lappend free_spares $kind $inst
+}
+set used {}
+
+proc take_spare {kind points} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $::free_spares $kind] {
+        lassign [location $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "fence_patch: no free spare $kind"
+    }
+    dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $best]
+    lappend ::used [list [$best getName] $kind [format %.1f [expr {$best_distance / double($::dbu)}]]]
+    return $best
+}
+
+# Frees a spare's pin from its tie, or a used cell's pin from its old net.
+proc release {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $kept
+}
+
+# $(gate KIND NAME {PIN NET ...} SITE): a spare gate driving a new net named fence_NAME, the
+# free spare of its kind nearest SITE, a place in dbu.
+proc gate {kind name pins site} {
+    set inst [take_spare $kind [list $site]]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            release $iterm
+        }
+    }
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    release $output
+    set net [odb::dbNet_create [ord::get_db_block] fence_$name]
+    $output connect $net
+    return $net
+}
+
+# $(flop KIND NAME D SITE): a spare scan flop whose D takes the net. Its QN stays on its scan
+# chain and is the register's value, since D is built inverted.
+proc flop {kind name d site} {
+    set inst [take_spare $kind [list $site]]
+    release [$inst findITerm D]
+    [$inst findITerm D] connect $d
+    set qn [pin_net $inst QN]
+    lappend ::fence_registers [list $name [$inst getName]]
+    return $qn
+}
+
+# Moves one pin to another net.
+proc rewire {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    release $iterm
+    $iterm connect $net
+    lappend ::rewired "[$inst getName]/$pin [$net getName]"
+}
+set rewired {}
+set fence_registers {}
+
+# SITES
+# Each part of the change is built beside the logic that it joins: the write path at the top
+# ring node, the address decode at its address register, the FENCE register and everything
+# that reads it for routing inside the dispatcher's fence, and the read path at rdata.
+proc centre {insts} {
+    set xs [lmap inst $insts {lindex [location $inst] 0}]
+    set ys [lmap inst $insts {lindex [location $inst] 1}]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set fence_box [lindex [[lindex [$block getRegions] [lsearch [lmap region [$block getRegions] {$region getName}] u_dispatcher]] getBoundaries] 0]
+set dispatcher_site [list [expr {([$fence_box xMin] + [$fence_box xMax]) / 2}] [expr {([$fence_box yMin] + [$fence_box yMax]) / 2}]]
+set write_site [centre [list [register u_ring_node_top.access_wdata\[0\]] [register u_ring_node_top.g_write.held_wdata\[0\]]]]
+set address_site [centre [lmap bit {0 1 2 3 4 5 6 7} {register u_ring_node_top.access_address\[$bit\]}]]
+set read_site [centre [lmap bit {0 1 2 3 4 5} {register u_ring_node_top.rdata\[$bit\]}]]
+
+# RING NODE WRITE DATA
+# held_wdata[5:3] on ring_clk and access_wdata[5:3] on clk widen the node's write path from
+# three bits to six, with the selects of bits 0 to 2.
+
+lassign [enable_mux [register u_ring_node_top.g_write.held_wdata\[0\]]] ring_hold ring_load
+lassign [enable_mux [register u_ring_node_top.access_wdata\[0\]]] core_hold core_load
+set access_data {}
+for {set bit 0} {$bit < 3} {incr bit} {
+    set value [true_value [register u_ring_node_top.access_wdata\[$bit\]]]
+    if {$value eq ""} {
+        error "fence_patch: access_wdata\[$bit\] has no inverter on its QN"
+    }
+    lappend access_data $value
+}
+for {set bit 3} {$bit < 6} {incr bit} {
+    set packet [pin_net [register u_ring_entry.packet_data\[$bit\]] QN]
+    set packet_bit [gate inv packet_$bit [list A $packet] $write_site]
+    set held_d [gate aoi22 held_wdata_${bit}_d [list A1 $ring_load A2 $packet_bit B1 $ring_hold] $write_site]
+    set held [flop ring_flop held_wdata_$bit $held_d $write_site]
+    [[driver $held_d] findITerm B2] connect $held
+    set access_d [gate aoi22 access_wdata_${bit}_d [list A1 $core_load A2 $held B1 $core_hold] $write_site]
+    set access [flop clk_flop access_wdata_$bit $access_d $write_site]
+    [[driver $access_d] findITerm B2] connect $access
+    lappend access_data $access
+}
+
+# FENCE REGISTER
+# Written at address 0x11 when the access is a write, and cleared by the core reset.
+
+set valid_n [pin_net [register u_ring_node_top.access_valid] QN]
+set write_n [pin_net [register u_ring_node_top.access_write] QN]
+# The core reset of the top registers is west_rst_n, whose QN is high in reset. Its buffer tree
+# is searched for the net nearest the decode, so that the fence takes the reset where it is.
+proc reset_near {site} {
+    set nets [list [pin_net [register west_rst_n] QN]]
+    set best ""
+    set best_distance 0
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        lassign [location [driver $net]] x y
+        set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [master_of $inst]]} {
+                lappend nets [pin_net $inst Y]
+            }
+        }
+    }
+    return $best
+}
+
+# The address match is kept in a flop of its own, loaded with the top ring node's access address
+# from held_address on start, so that the write enable and the read select start one gate after
+# a flop. Its value always equals the match of access_address, which it is loaded beside.
+set held {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend held [pin_net [register u_ring_node_top.held_address\[$bit\]] QN]
+}
+lassign $held a0 a1 a2 a3 a4 a5 a6 a7
+set ones [gate nor2 address_ones [list A $a0 B $a4] $address_site]
+set low_0 [gate nand2 address_low_0 [list A $a1 B $a2] $address_site]
+set low_1 [gate nand2 address_low_1 [list A $a3 B $a5] $address_site]
+set low_2 [gate nand2 address_low_2 [list A $a6 B $a7] $address_site]
+set low [gate nor2 address_low [list A $low_0 B $low_1] $address_site]
+set partial_n [gate nand2 address_partial [list A $low B $ones] $address_site]
+set held_match [gate nor2 held_match [list A $partial_n B $low_2] $address_site]
+set match_d [gate aoi22 fence_match_d [list A1 $core_load A2 $held_match B1 $core_hold] $address_site]
+set selected [flop clk_flop fence_match $match_d $address_site]
+[[driver $match_d] findITerm B2] connect $selected
+set access_write [gate nor2 access_write [list A $valid_n B $write_n] $address_site]
+set load_n [gate nand2 fence_load_n [list A $access_write B $selected] $address_site]
+
+# The register stands in the dispatcher's fence, where it steers the lanes, and the write
+# reaches it across the spine as seven nets: the write data and the write enable. The reset is
+# folded in beside the flops, from west_rst_n's tree there: the register loads on a write or a
+# reset, and takes zero on a reset, so each bit is one AOI22 at its flop, which holds the
+# inverted next value.
+set reset [reset_near $dispatcher_site]
+set released [gate inv fence_released [list A $reset] $dispatcher_site]
+set load_any [gate nand2 fence_load_any [list A $load_n B $released] $dispatcher_site]
+set keep [gate inv fence_keep [list A $load_any] $dispatcher_site]
+set load_drive [gate bufstrong fence_load_drive [list A $load_any] $dispatcher_site]
+set keep_drive [gate bufstrong fence_keep_drive [list A $keep] $dispatcher_site]
+set fence_d {}
+set fence {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    set data [gate and2 fence_${bit}_data [list A [lindex $access_data $bit] B $released] $dispatcher_site]
+    set d [gate aoi22 fence_${bit}_d [list A1 $load_drive A2 $data B1 $keep_drive] $dispatcher_site]
+    set value [flop clk_flop fence_$bit $d $dispatcher_site]
+    [[driver $d] findITerm B2] connect $value
+    lappend fence $value
+    lappend fence_d $data
+}
+
+# READ PATH
+# rdata takes the answer while answered is high. A read of FENCE adds its bits to bits 0 to 5 of
+# what rdata would take, which are zero for that address: D becomes D | answered & FENCE, one
+# AO22 with the old D on both of its B pins.
+set rdata_hold [driver [pin_net [register u_ring_node_top.rdata\[3\]] D]]
+if {![string match NOR2* [master_of $rdata_hold]] || [pin_net $rdata_hold A] ne [pin_net [register u_ring_node_top.rdata\[3\]] QN]} {
+    error "fence_patch: rdata\[3\] is not held by a NOR2 of its QN and answered"
+}
+set answered [pin_net $rdata_hold B]
+set id [true_value [register u_top_registers.id_selected]]
+set selected_n [gate inv fence_selected_n [list A $selected] $address_site]
+set read [gate nor2 fence_read [list A $selected_n B $id] $address_site]
+set answer [gate and2 fence_answer [list A $answered B $read] $read_site]
+for {set bit 0} {$bit < 6} {incr bit} {
+    set rdata [register u_ring_node_top.rdata\[$bit\]]
+    set old [pin_net $rdata D]
+    rewire $rdata D [gate ao22 rdata_$bit [list A1 $answer A2 [lindex $fence $bit] B1 $old B2 $old] [location $rdata]]
+}
+
+# DISPATCHER
+# A split pair's choices are held off through MIRROR's pins of their last gates, which take the
+# pair's compared term instead, and the pair's forcing terms then set the choice of the unfenced
+# tile.
+
+set pairs 3
+set compared {}
+set compared_n {}
+set force_odd {}
+set force_even {}
+
+# The FENCE terms of each pair are kept in spare flops of their own beside the choice gates,
+# loaded with the terms of the next FENCE value: a mux between the terms of the written data and
+# those of the present FENCE, selected by the write, as the FENCE flops are. MIRROR then joins
+# each term in one gate at its use, as MIRROR's own value did in the mirroring revision, and
+# these gates and flops stand beside the pair's MIRROR flop. A flop's D holds its term inverted,
+# so its QN is the term.
+#     differ = even != odd,  odd_n = !(even & !odd),  even_n = !(odd & !even)
+#     compared = MIRROR & !differ          force_odd = MIRROR & even & !odd
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set mirror_register [register u_top_registers.mirror_enable\[$pair\]]
+    set mirror_n [pin_net $mirror_register QN]
+    set pair_site [location $mirror_register]
+    set even [lindex $fence [expr {2 * $pair}]]
+    set odd [lindex $fence [expr {2 * $pair + 1}]]
+    set even_data [lindex $fence_d [expr {2 * $pair}]]
+    set odd_data [lindex $fence_d [expr {2 * $pair + 1}]]
+    set even_n [gate inv pair${pair}_even_n [list A $even] $dispatcher_site]
+    set even_data_n [gate inv pair${pair}_even_data_n [list A $even_data] $dispatcher_site]
+    set odd_n [gate inv pair${pair}_odd_n [list A $odd] $dispatcher_site]
+    set odd_data_n [gate inv pair${pair}_odd_data_n [list A $odd_data] $dispatcher_site]
+    set held {}
+    foreach {name now data} [list \
+        differ [gate xnor2 pair${pair}_same [list A $even B $odd] $dispatcher_site] \
+               [gate xnor2 pair${pair}_same_data [list A $even_data B $odd_data] $dispatcher_site] \
+        odd_n [gate nor2 pair${pair}_odd [list A $even_n B $odd] $dispatcher_site] \
+              [gate nor2 pair${pair}_odd_data [list A $even_data_n B $odd_data] $dispatcher_site] \
+        even_n [gate nor2 pair${pair}_even [list A $odd_n B $even] $dispatcher_site] \
+               [gate nor2 pair${pair}_even_data [list A $odd_data_n B $even_data] $dispatcher_site]] {
+        set d [gate ao22 pair${pair}_${name}_d [list A1 $load_drive A2 $data B1 $keep_drive B2 $now] $pair_site]
+        dict set held $name [flop clk_flop pair${pair}_$name $d $pair_site]
+    }
+    lappend compared [gate nor2 pair${pair}_compared [list A $mirror_n B [dict get $held differ]] $pair_site]
+    lappend compared_n [gate or2 pair${pair}_compared_n [list A $mirror_n B [dict get $held differ]] $pair_site]
+    lappend force_odd [gate nor2 pair${pair}_force_odd [list A $mirror_n B [dict get $held odd_n]] $pair_site]
+    lappend force_even [gate nor2 pair${pair}_force_even [list A $mirror_n B [dict get $held even_n]] $pair_site]
+}
+
+# Each lane's routing gates name the pair choices: eco_laneL_even_ahead and _odd_ahead are AO222
+# of the lane's pair picks with the pairs' choices.
+proc lane_choices {lane side} {
+    set gate [cell eco_lane${lane}_${side}_ahead]
+    set found {}
+    foreach {pick choice} {A1 A2 B1 B2 C1 C2} {
+        foreach {one other} [list $pick $choice $choice $pick] {
+            if {[regexp {^eco_lane[0-9]+_pair([0-9])_out$} [[pin_net $gate $one] getName] -> pair]} {
+                dict set found $pair [list [pin_net $gate $one] [pin_net $gate $other]]
+            }
+        }
+    }
+    if {[dict size $found] != 3} {
+        error "fence_patch: eco_lane${lane}_${side}_ahead does not pick three pairs"
+    }
+    return $found
+}
+
+# Each choice's last gate takes MIRROR's value, from any inverter of its QN, or the QN itself
+# on one pin.
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set mirror_n [pin_net [register u_top_registers.mirror_enable\[$pair\]] QN]
+    set mirror_values {}
+    foreach iterm [$mirror_n getITerms] {
+        if {[$iterm isInputSignal] && [string match INV* [master_of [$iterm getInst]]]} {
+            lappend mirror_values [pin_net [$iterm getInst] Y]
+        }
+    }
+    foreach side {even odd} {
+        set choice [lindex [dict get [lane_choices 0 $side] $pair] 1]
+        set gates [list [driver $choice]]
+        if {[string match INV* [master_of [lindex $gates 0]]]} {
+            lappend gates [driver [pin_net [lindex $gates 0] A]]
+        }
+        set found 0
+        foreach gate $gates {
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net in $mirror_values} {
+                    rewire $gate [[$iterm getMTerm] getName] [lindex $compared $pair]
+                    incr found
+                } elseif {$net eq $mirror_n} {
+                    rewire $gate [[$iterm getMTerm] getName] [lindex $compared_n $pair]
+                    incr found
+                }
+            }
+        }
+        if {$found != 1} {
+            error "fence_patch: the $side choice of pair $pair takes MIRROR on $found pins"
+        }
+    }
+}
+
+# Each choice of a split pair is held off through its last gate's MIRROR pin, and an OR2 beside
+# the lane gates adds the pair's forcing term: the even choice takes force_even, where the odd
+# tile is fenced, and the odd choice force_odd. The OR2 is the one spare gate in the credit loop.
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    foreach side {even odd} forcing [list [lindex $force_even $pair] [lindex $force_odd $pair]] {
+        set choice [lindex [dict get [lane_choices 0 $side] $pair] 1]
+        set loads {}
+        foreach iterm [$choice getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set site [location [[lindex $loads 0] getInst]]
+        set forced [gate or2 pair${pair}_${side}_ahead [list A $choice B $forcing] $site]
+        foreach iterm $loads {
+            rewire [$iterm getInst] [[$iterm getMTerm] getName] $forced
+        }
+    }
+}
+
+# REPEATERS
+# Loads more than 40 um from their driver go onto a chain of spare buffers, the first beside the
+# driver and then one about every 90 um, so that no gate drives a long wire beside its near
+# loads. A scan input stays where it is.
+proc take_buffer {site} {
+    lassign $site x y
+    set best ""
+    set best_distance 0
+    foreach kind {bufstrong buf} penalty {0 60} {
+        foreach inst [dict get $::free_spares $kind] {
+            lassign [location $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty * $::dbu}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set best_kind $kind
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "fence_patch: no free spare buffer"
+    }
+    return $best_kind
+}
+
+proc repeat {net} {
+    set driver [driver $net]
+    lassign [location $driver] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        lassign [location [$iterm getInst]] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > 40 * $::dbu} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} return
+    lassign [centre [lmap iterm $far {$iterm getInst}]] tx ty
+    set length [expr {abs($tx - $x) + abs($ty - $y)}]
+    set count [expr {1 + int($length / (90.0 * $::dbu))}]
+    set source $net
+    for {set step 0} {$step < $count} {incr step} {
+        set site [list [expr {round($x + ($tx - $x) * $step / double($count))}] [expr {round($y + ($ty - $y) * $step / double($count))}]]
+        set source [gate [take_buffer $site] [$net getName]_repeat_$step [list A $source] $site]
+    }
+    foreach iterm $far {
+        release $iterm
+        $iterm connect $source
+    }
+    lappend ::repeated [list [$net getName] $count [expr {round($length / double($::dbu))}]]
+}
+set repeated {}
+set checked [concat $access_data [list $load_n $answered $selected $read $id $answer] $fence_d $fence]
+foreach net [lsort -unique $checked] {
+    repeat $net
+}
+
+# RECORDS
+set record [open [report_file fence_patch.txt] w]
+foreach entry $used {
+    puts $record "spare [join $entry]"
+}
+foreach entry $fence_registers {
+    puts $record "register [join $entry]"
+}
+foreach entry $rewired {
+    puts $record "rewired $entry"
+}
+close $record
+set kinds [dict create]
+foreach entry $used {
+    dict incr kinds [lindex $entry 1]
+}
+foreach entry $repeated {
+    puts "fence_patch: [lindex $entry 0] repeated by [lindex $entry 1] buffers over [lindex $entry 2] um"
+}
+puts "fence_patch: [llength $used] spare cells used ([join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }]), [llength $rewired] pins moved"
+
+save_stage patched

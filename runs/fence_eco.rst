@@ -1,0 +1,123 @@
+Spare cells and the fence in metal alone
+========================================
+
+The fence revision is to be made on the mirroring revision's routed database in metal alone,
+from spare cells that the base holds. Runs spares-1 and spares-2 put two plans of spare cells
+into the base, and runs fence-eco-1 and fence-eco-2 mapped the fence logic onto them with
+``make fence-layout``. Every trial changed wires and vias only, but none met timing. The
+committed mapping, trial 2l, misses by 35.7 ps at SS, and the fence revision is not signed off.
+
+Spare cells in the base
+-----------------------
+
+Both runs built the base from its global placement on with the spares stage and remade the
+mirroring revision on it by its ECO stage. The figures are the flow's own at the final stage,
+and the credit loop's worst slack is from ``make eco-timing``.
+
+=====================================  ======================  ======================
+Figure                                 spares-1                spares-2
+=====================================  ======================  ======================
+Islands (fence, beside units, spine)   34 (6, 6, 22)           30 (12, 6, 12)
+Spare cells and tie cells              822 and 170             846 and 180
+Strong buffers (BUFx4)                 34                      60
+Base worst setup / hold                +49.5 / +4.9 ps         +25.3 / +3.5 ps
+Mirroring ECO cells added, moved       126, 0                  128, 0
+Mirroring worst setup / hold           +26.2 / +5.8 ps         +25.4 / +6.3 ps
+Credit loop, base / mirroring          not measured            +100.3 / +34.8 ps
+=====================================  ======================  ======================
+
+Run spares-2 is the plan in the design specification, section Spare cells. The base's worst
+path there lies in the collector, not in the credit loop.
+
+A sign-off run of the base on spares-2 alone (``signoff run`` in its build folder, not a release
+run) passed 28 items and failed two, levels and record. Both come from the tile not having its
+own run in that folder: the engine's power read 32.1 mW without the tiles' share, against
+595.97 mW recorded. Its setup slack was +31.6 ps and its hold slack +6.6 ps.
+
+Mapping the fence
+-----------------
+
+``flow/fence_patch.tcl`` finds the nets of the mirroring revision by the registers' RTL names and
+checks the form of the logic that the change relies on: the enable muxes of the ring node's write
+data, the hold of rdata, MIRROR's enable, the lanes' choice gates and the seen gates. It takes for
+each new gate the free spare of its kind nearest a chosen site, rewires the pins that change and
+puts chains of spare buffers on long nets. Every trial ended with 0 cells added, removed,
+resized or moved and 0 router markers, and the final stage then stopped on negative slack, as it
+must. The hold slack stayed at +5.8 to +6.6 ps.
+
+=====  =========  =======================================================  ==========
+Trial  Spares     Mapping                                                  Worst SS
+=====  =========  =======================================================  ==========
+1a     spares-1   Each gate at the middle of its connections, the tile     -1268.5 ps
+                  field of a split pair forced at the seen gates
+1b     spares-1   Each part at its own site, FENCE in the dispatcher's     -353.6 ps
+                  fence, repeaters on long nets
+1c     spares-1   One FENCE register, the reset folded into the write      -377.4 ps
+1d     spares-1   The reset from west_rst_n's tree, reads by an AO22       -294.4 ps
+1e     spares-1   Field forcing in three levels                            -1244.9 ps
+2a     spares-2   As 1e on the second plan                                 -372.6 ps
+2b     spares-2   All logic local, forcing terms in three gates            -279.1 ps
+2c     spares-2   The forcing enters the credit loop through an OR2 on     -162.8 ps
+                  each pair choice
+2d-2h  spares-2   The address match and the pair terms in spare flops of   -305.7 to
+                  their own, loaded with the next values of FENCE and      -38.0 ps
+                  MIRROR; buffers on the write selects
+2i-2k  spares-2   MIRROR's next value tapped or buffered, FENCE terms in   -60.2 to
+                  flops with MIRROR joined at their use                    -101.7 ps
+2l     spares-2   FENCE terms in flops beside each MIRROR flop, MIRROR     -35.7 ps
+                  joined in one gate there, an OR2 on each choice
+2m-2s  spares-2   Spare NAND2s or two OAI21s in place of the choices'      -44.2 to
+                  last gates, buffers on MIRROR and the reset              -112.7 ps
+=====  =========  =======================================================  ==========
+
+What each step found:
+
+- In 1a the FENCE flops came from islands 250 um from the dispatcher, and x1 gates drove long
+  wires with slews of 447 ps. From 1b on, each part has a site beside what it joins.
+- In 1b to 1d the write path crosses the spine, 210 um from the top ring node to the
+  dispatcher. MIRROR's reset term turned out to be shared with other logic by synthesis (1c), so
+  the fence takes its reset from west_rst_n's buffer tree.
+- In 1e and 2a the dispatcher's islands ran out of gates and strong buffers, and cells came from
+  far islands. The second plan has twelve islands in the fence and two BUFx4 an island.
+- In 2b every path was local, but a static term from the FENCE flops passed nine gates to the
+  seen gates, whose cone into the credit check takes about 450 ps more.
+- In 2c a term reaches a choice gate's MIRROR pin three gates after its flop, where MIRROR itself
+  comes one inverter after its flop in the mirroring revision. The terms therefore have to be
+  held in flops: the address match (loaded beside access_address from held_address on start) and
+  each pair's FENCE terms. MIRROR's own next value arrives too late to be folded in (2h to 2j), so
+  it joins the held terms in one gate at their use (2k, 2l).
+- From 2l on the worst path is the credit loop itself, through the OR2 that adds the forcing
+  term to a choice: a spare RVT OR2x1 costs about 55 ps there, and the loop had +34.8 ps in the
+  mirroring revision. A spare NAND2 in place of a choice's last inverter, or two OAI21s in place
+  of an OA211, keeps the depth but costs as much, since the cells replaced are fast SLVT ones.
+  Each of these trials also moved the greedy choice of spares, and none came out better.
+
+Trial 2l
+--------
+
+Trial 2l is the committed mapping, run again from the committed script with the same result:
+
+- worst setup -35.7 ps (the credit loop, u_dispatcher.free[12] to u_dispatcher.u_skid.ready
+  through the OR2 of pair 1's even choice), worst hold +6.3 ps at FF;
+- worst slack into the credit counters -27.6 ps, against +34.8 ps in the mirroring revision;
+- next worst, the reset's path into a pair term's flop, -29.3 ps;
+- 155 spare cells used: 32 BUFx4, 1 BUFx2, 26 NOR2, 6 NAND2, 7 AND2, 9 OR2, 18 INV, 15 AO22,
+  13 AOI22, 6 XNOR2, 19 scan flops on clk and 3 on ring_clk;
+- 22 spare flops hold state: held_wdata[5:3] on ring_clk, access_wdata[5:3], the FENCE address
+  match, FENCE[5:0] and three terms a pair;
+- 264 nets routed again, on M1 to M7 and their vias; nothing below M1 changed;
+- 246 spare cells left free in the dispatcher's twelve islands, among them 11 scan flops, 35
+  NAND2, 18 NOR2, 24 AOI21, 24 OAI21, 18 AOI22, 15 AO22, 22 INV and 15 BUFx4.
+
+What is left
+------------
+
+The loop needs a faster cell than the spares offer for the one gate that the fence puts into it.
+Islands in the dispatcher's fence with SLVT OR2x2 and NAND2x2 spares, the thresholds of the
+choice gates themselves, are the change that the next base should carry. The reset's path into
+the pair terms needs its own look once the loop passes.
+
+Not run: the proof of the finished netlist against the fence RTL, which must relate the held
+terms and the address match to FENCE, MIRROR and access_address and has not been shown to work,
+the fence revision's own checks (``make fence-own-checks``) and its sign-off
+(``signoff/wmr_engine_fence.toml``), because the layout stage stops before its final database.
