@@ -29,10 +29,10 @@ Credit loop, base / mirroring          not measured            +100.3 / +34.8 ps
 Run spares-2 is the plan in the design specification, section Spare cells. The base's worst
 path there lies in the collector, not in the credit loop.
 
-A sign-off run of the base on spares-2 alone (``signoff run`` in its build folder, not a release
-run) passed 28 items and failed two, levels and record. Both come from the tile not having its
-own run in that folder: the engine's power read 32.1 mW without the tiles' share, against
-595.97 mW recorded. Its setup slack was +31.6 ps and its hold slack +6.6 ps.
+A sign-off run of the base on spares-2 alone, in its build folder, passed 28 items and failed
+levels and record, because the tile had no run of its own in that folder (the engine's power read
+32.1 mW without the tiles' share). The whole ``make signoff`` of run signoff-7 then passed the
+tile, the base and the mirroring revision on spares-2 (``runs/signoff.rst``).
 
 Mapping the fence
 -----------------

@@ -553,3 +553,13 @@ cell area, without taps and macros.
      - 0
      - n/a
      - :doc:`fence_eco`
+   * - signoff-7
+     - all, base and mirroring
+     - make signoff with SIGNOFF_FLAGS=--record at c9f26bb on the spares-2 layouts, status 0 in 1 h 44 min: SIGNOFF PASS wmr_tile (28), wmr_engine (29), wmr_engine-eco (30), figures written to runs/signoff.csv, every own check passed; not release runs
+     - +31.6 engine, +31.2 ECO
+     - 0
+     - +6.6, +6.6 at FF
+     - 0
+     - 0 (deck)
+     - n/a
+     - :doc:`signoff`

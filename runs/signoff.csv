@@ -3,41 +3,41 @@ wmr_engine,bench_contexts,40
 wmr_engine,bench_min_tile_steps_per_cycle,4.932
 wmr_engine,bench_window_end_ns,9146.7
 wmr_engine,bench_window_start_ns,7346.7
-wmr_engine,cell_area_um2,8169.61
+wmr_engine,cell_area_um2,8262.95
 wmr_engine,core_area_um2,25291.3
 wmr_engine,die_area_um2,211527
 wmr_engine,excepted_endpoints,1759
 wmr_engine,exceptions,20
-wmr_engine,hold_slack_ns,0.004266
-wmr_engine,max_delays_ns,38.1928
+wmr_engine,hold_slack_ns,0.006572
+wmr_engine,max_delays_ns,38.129
 wmr_engine,period_ns,0.9009
-wmr_engine,power_mw,595.967
-wmr_engine,setup_slack_ns,0.039142
+wmr_engine,power_mw,596.251
+wmr_engine,setup_slack_ns,0.031648
 wmr_engine,synth_cells,40748
 wmr_engine,tile_step_share,0.7398
-wmr_engine,timed_endpoints,78330
-wmr_engine,wire_length_um,483561
+wmr_engine,timed_endpoints,78528
+wmr_engine,wire_length_um,477328
 wmr_engine-eco,bench_contexts,40
 wmr_engine-eco,bench_min_tile_steps_per_cycle,4.932
 wmr_engine-eco,bench_window_end_ns,9146.7
 wmr_engine-eco,bench_window_start_ns,7346.7
-wmr_engine-eco,cell_area_um2,8184.19
+wmr_engine-eco,cell_area_um2,8277.58
 wmr_engine-eco,core_area_um2,25291.3
 wmr_engine-eco,die_area_um2,211527
-wmr_engine-eco,eco_cells_added_or_moved,130
+wmr_engine-eco,eco_cells_added_or_moved,128
 wmr_engine-eco,eco_cells_removed,3
-wmr_engine-eco,eco_cells_resized,55
+wmr_engine-eco,eco_cells_resized,12
 wmr_engine-eco,excepted_endpoints,1783
 wmr_engine-eco,exceptions,20
-wmr_engine-eco,hold_slack_ns,0.004187
-wmr_engine-eco,max_delays_ns,38.1972
+wmr_engine-eco,hold_slack_ns,0.006572
+wmr_engine-eco,max_delays_ns,38.1297
 wmr_engine-eco,period_ns,0.9009
-wmr_engine-eco,power_mw,596.011
-wmr_engine-eco,setup_slack_ns,0.039042
+wmr_engine-eco,power_mw,596.292
+wmr_engine-eco,setup_slack_ns,0.031211
 wmr_engine-eco,synth_cells,38380
 wmr_engine-eco,tile_step_share,0.7398
-wmr_engine-eco,timed_endpoints,78390
-wmr_engine-eco,wire_length_um,487211
+wmr_engine-eco,timed_endpoints,78588
+wmr_engine-eco,wire_length_um,480858
 wmr_tile,bench_contexts,40
 wmr_tile,bench_min_tile_steps_per_cycle,4.932
 wmr_tile,bench_window_end_ns,9146.7

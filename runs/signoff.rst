@@ -300,3 +300,35 @@ broken reference failed as it must. The floorplan check passed 39 items on the t
 the engine, and failed on the turned macro. Every figure equals that of signoff-5 and
 signoff-5b (the table above), and the mirroring revision's mutant check again lists survivors
 10 and 96, which only the mirroring testbench kills, and 106.
+
+Base and mirroring revision on the spare cells (signoff-7)
+----------------------------------------------------------
+
+After the spares stage was added (run spares-2), one ``make signoff RUN_CPUS=0-14 THREADS=7
+SIGNOFF_CORES=14 SIGNOFF_PAIR_CORES=7 SIGNOFF_FLAGS=--record`` ran at commit c9f26bb, in a clone
+whose build folder already held that commit's layouts, so no stage was rebuilt. It ended with
+status 0 after 1 h 44 min::
+
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wmr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wmr_engine-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+These are record runs, so record is not applicable: they wrote their figures to
+``runs/signoff.csv`` in place of release 1.0's, which stay in that file at commit 941d8c1. They
+are not release runs, and the fence revision was not part of this call.
+
+=====================================  ==================  ==================
+Figure                                 Base                Mirroring
+=====================================  ==================  ==================
+Setup slack at SS (sign-off)           +31.6 ps            +31.2 ps
+Hold slack at FF (sign-off)            +6.6 ps             +6.6 ps
+Workload power                         596.25 mW           596.29 mW
+Top cells (own check, plan 48,200)     47,801              47,926
+ECO cells added or moved, removed      n/a                 128, 3 (12 resized)
+Credit loop at SS                      +100.3 ps           +34.8 ps
+Flat timing, func at SS / FF           +25.3 / +3.5 ps     +25.4 / +6.3 ps
+=====================================  ==================  ==================
+
+Every own check in the same call passed on both revisions: scan shift on all chains with the spare
+flops in them, the four-state runs, the layout checks and flat timing, the equivalence of the
+finished netlists with the RTL (exit 0), the grant traces and the floorplan check.
