@@ -48,25 +48,31 @@ ci:
 	scripts/ci.sh
 
 # FULL SIGN-OFF
-# Every level of both revisions in full, then the project's own checks of what the command does
-# not measure, on the base revision and on the mirroring one. The tile runs first, since the
-# engine's runs need the tile's; the two engine revisions then run side by side, each with
-# SIGNOFF_PAIR_CORES, and their reports are printed in turn. SIGNOFF_FLAGS goes to every run
+# Every level of all three revisions in full, then the project's own checks of what the command
+# does not measure, on the base revision, the mirroring one and the fence one. The tile runs
+# first, since the engine's runs need the tile's. The base and the mirroring revision then run
+# side by side, each with SIGNOFF_PAIR_CORES; the fence revision starts when the base's run ends,
+# so that no more than two engine runs share the machine at once, and the own checks start when
+# the mirroring revision's run ends. Reports are printed in turn. SIGNOFF_FLAGS goes to every run
 # (--record, --release). Each part runs even when an earlier one fails, and the target fails if
 # any did.
-OWN_SIGNOFF_CHECKS = test-scan own-checks grant-trace equivalence check-floorplan eco-own-checks
+OWN_SIGNOFF_CHECKS = test-scan own-checks grant-trace equivalence check-floorplan eco-own-checks fence-own-checks
 SIGNOFF_PAIR_CORES ?= $(SIGNOFF_CORES)
 SIGNOFF_FLAGS ?=
 
-signoff: layout eco-layout
+signoff: layout eco-layout fence-layout
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/wmr_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/wmr_engine.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) > build/signoff/wmr_engine.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/wmr_engine_eco.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) > build/signoff/wmr_engine_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; cat build/signoff/wmr_engine.log; \
-	wait $$eco || status=1; cat build/signoff/wmr_engine_eco.log; \
-	for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	wait $$base || status=1; \
+	$(SIGNOFF) run signoff/wmr_engine_fence.toml -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) > build/signoff/wmr_engine_fence.log 2>&1 & fence=$$!; \
+	wait $$eco || status=1; \
+	own=0; for check in $(OWN_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || own=1; done > build/signoff/own_checks.log 2>&1; \
+	[ $$own = 0 ] || status=1; \
+	wait $$fence || status=1; \
+	cat build/signoff/wmr_engine.log build/signoff/wmr_engine_eco.log build/signoff/wmr_engine_fence.log build/signoff/own_checks.log; \
 	exit $$status
 
 # GRANT TRACES

@@ -683,7 +683,14 @@ Tie low                      TIELOx1                6          180
 ===========================  =====================  =========  =======
 
 The kit has no two-input multiplexer cell, so AO22 with a spare inverter
-on its select stands in for one. The three islands beside the top ring
+on its select stands in for one. In the twelve islands inside the
+dispatcher's fence every gate and buffer is SLVT, the threshold of the
+credit loop's own gates, because a change there may put one of them into
+that loop; elsewhere they are RVT. An SLVT cell has the footprint of its
+RVT twin. The flops and the hold delay cells are RVT everywhere. The
+first two plans had RVT gates in the fence too, and the fence revision's
+one gate in the credit loop then cost about 55 ps there (runs fence-eco-1
+and fence-eco-2). The three islands beside the top ring
 node have two more scan flops each, on clk, beside their two on ring_clk,
 because a change to the ring node's write path needs flops in both
 domains. The 846 spare cells and 180 tie cells are 2.1% of the top's
@@ -1072,10 +1079,17 @@ free spare of its kind nearest the logic it joins, and cuts and remakes only the
 change. The stage stops on any cell added, removed, resized or moved, on any router marker and on
 negative slack. Its register and decode terms that reach the credit check are held in spare flops
 of their own (the FENCE address match and three FENCE terms a pair), because a term that passes
-more than one gate after its flop arrives too late at the pair choice gates. The forcing term of
-a split pair then enters the credit loop through one spare OR2 on each choice. That gate costs
-about 55 ps against the loop's +34.8 ps in the mirroring revision, so the layout misses timing
-by 35.7 ps (run fence-eco-2, whose trials are recorded in ``runs/fence_eco.rst``).
+more than one gate after its flop arrives too late at the pair choice gates. The gates that the
+forcing puts into the credit loop take their spares first, each the nearest SLVT spare to the
+gate it stands for: a NAND2 in place of a choice's last inverter, an AO22 in place of a last
+AND2, and an OR2 after a choice whose last gate is neither. The old gate keeps its inputs and
+drives nothing. MIRROR's QN reaches the fence's gates through one spare buffer, and a select that
+repair had buffered is taken ahead of its buffers. On the third plan of spare cells, with SLVT
+gates in the dispatcher's fence, the credit loop keeps +12.1 ps against +32.9 ps in the
+mirroring revision, and the layout meets timing with +5.5 ps (run fence-eco-3). On the first two
+plans, whose spares in the fence were RVT, the one forcing gate in the loop cost about 55 ps and
+the best mapping missed by 35.7 ps (runs fence-eco-1 and fence-eco-2). All trials are recorded in
+``runs/fence_eco.rst``.
 
 Tests
 -----

@@ -115,6 +115,19 @@ foreach site $sites {
     if {$unit eq "ring"} {
         lappend mix core_flop SDFHx1_ASAP7_75t_R 2
     }
+    # Inside the dispatcher's fence the gates and buffers are SLVT, the threshold of the credit
+    # loop's own gates, since a change there may put one of them into the loop. Each has the
+    # footprint of its RVT twin. Flops and the delay cell keep RVT.
+    if {$unit eq "dispatcher"} {
+        set fast_mix {}
+        foreach {kind master_name count} $mix {
+            if {$kind ni {flop delay}} {
+                regsub {_ASAP7_75t_R$} $master_name _ASAP7_75t_SL master_name
+            }
+            lappend fast_mix $kind $master_name $count
+        }
+        set mix $fast_mix
+    }
     foreach {kind master_name count} $mix {
         set master [[ord::get_db] findMaster $master_name]
         if {$master eq "NULL"} {

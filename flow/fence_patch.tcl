@@ -88,6 +88,14 @@ proc true_value {flop} {
     return ""
 }
 
+# The net behind any buffers that repair put on it.
+proc unbuffered {net} {
+    while {[string match BUF* [master_of [set buffer [driver $net]]]]} {
+        set net [pin_net $buffer A]
+    }
+    return $net
+}
+
 # A register with an enable is a mux into D: AO32 with the hold select and the register's own
 # value on A, and the data and the load select on B.
 proc enable_mux {flop} {
@@ -96,7 +104,7 @@ proc enable_mux {flop} {
         error "fence_patch: the enable of [$flop getName] is [master_of $gate], not AO32"
     }
     set own [true_value $flop]
-    if {[pin_net $gate A2] ne $own || [pin_net $gate A3] ne $own} {
+    if {[unbuffered [pin_net $gate A2]] ne $own || [unbuffered [pin_net $gate A3]] ne $own} {
         error "fence_patch: [$flop getName] does not hold through A2 and A3 of [$gate getName]"
     }
     return [list [pin_net $gate A1] [pin_net $gate B2] [pin_net $gate B1]]
@@ -121,6 +129,7 @@ foreach inst [$block getInsts] {
     dict lappend free_spares $kind $inst
 }
 set used {}
+set reserved [dict create]
 
 proc take_spare {kind points} {
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
@@ -156,7 +165,11 @@ proc release {iterm} {
 # $(gate KIND NAME {PIN NET ...} SITE): a spare gate driving a new net named fence_NAME, the
 # free spare of its kind nearest SITE, a place in dbu.
 proc gate {kind name pins site} {
-    set inst [take_spare $kind [list $site]]
+    if {[dict exists $::reserved $name]} {
+        set inst [dict get $::reserved $name]
+    } else {
+        set inst [take_spare $kind [list $site]]
+    }
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -208,6 +221,55 @@ set dispatcher_site [list [expr {([$fence_box xMin] + [$fence_box xMax]) / 2}] [
 set write_site [centre [list [register u_ring_node_top.access_wdata\[0\]] [register u_ring_node_top.g_write.held_wdata\[0\]]]]
 set address_site [centre [lmap bit {0 1 2 3 4 5 6 7} {register u_ring_node_top.access_address\[$bit\]}]]
 set read_site [centre [lmap bit {0 1 2 3 4 5} {register u_ring_node_top.rdata\[$bit\]}]]
+
+# CREDIT LOOP GATES FIRST
+# Each lane's routing gates name the pair choices: eco_laneL_even_ahead and _odd_ahead are AO222
+# of the lane's pair picks with the pairs' choices.
+proc lane_choices {lane side} {
+    set gate [cell eco_lane${lane}_${side}_ahead]
+    set found {}
+    foreach {pick choice} {A1 A2 B1 B2 C1 C2} {
+        foreach {one other} [list $pick $choice $choice $pick] {
+            if {[regexp {^eco_lane[0-9]+_pair([0-9])_out$} [[pin_net $gate $one] getName] -> pair]} {
+                dict set found $pair [list [pin_net $gate $one] [pin_net $gate $other]]
+            }
+        }
+    }
+    if {[dict size $found] != 3} {
+        error "fence_patch: eco_lane${lane}_${side}_ahead does not pick three pairs"
+    }
+    return $found
+}
+
+# The gates that the forcing puts into the credit loop take their spares before any other part,
+# each the free one of its kind nearest the choice's last gate: a NAND2 in place of a last
+# inverter, an AO22 in place of a last AND2, or else an OR2 beside the choice's first load. The
+# forcing terms of each pair are built beside its two last gates.
+set reserved [dict create]
+set choice_sites {}
+for {set pair 0} {$pair < 3} {incr pair} {
+    set lasts {}
+    foreach side {even odd} {
+        set choice [lindex [dict get [lane_choices 0 $side] $pair] 1]
+        set last [driver $choice]
+        lappend lasts $last
+        switch -glob [master_of $last] {
+            INV* { set kind nand2; set site [location $last] }
+            AND2* { set kind ao22; set site [location $last] }
+            default {
+                set kind or2
+                foreach iterm [$choice getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set site [location [$iterm getInst]]
+                        break
+                    }
+                }
+            }
+        }
+        dict set reserved pair${pair}_${side}_ahead [take_spare $kind [list $site]]
+    }
+    lappend choice_sites [centre $lasts]
+}
 
 # RING NODE WRITE DATA
 # held_wdata[5:3] on ring_clk and access_wdata[5:3] on clk widen the node's write path from
@@ -316,11 +378,22 @@ set rdata_hold [driver [pin_net [register u_ring_node_top.rdata\[3\]] D]]
 if {![string match NOR2* [master_of $rdata_hold]] || [pin_net $rdata_hold A] ne [pin_net [register u_ring_node_top.rdata\[3\]] QN]} {
     error "fence_patch: rdata\[3\] is not held by a NOR2 of its QN and answered"
 }
-set answered [pin_net $rdata_hold B]
+# The select is taken ahead of the buffers that repair put on it.
+set answered [unbuffered [pin_net $rdata_hold B]]
 set id [true_value [register u_top_registers.id_selected]]
 set selected_n [gate inv fence_selected_n [list A $selected] $address_site]
 set read [gate nor2 fence_read [list A $selected_n B $id] $address_site]
 set answer [gate and2 fence_answer [list A $answered B $read] $read_site]
+# Bits 3 to 5 are held by a NOR2 of their QN and answered alone. Their select is taken from a
+# spare buffer on answered ahead of repair's buffers, so that the AO22 that follows costs no slack.
+set early_answered [gate bufstrong answered [list A $answered] $read_site]
+for {set bit 3} {$bit < 6} {incr bit} {
+    set hold [driver [pin_net [register u_ring_node_top.rdata\[$bit\]] D]]
+    if {![string match NOR2* [master_of $hold]] || [unbuffered [pin_net $hold B]] ne $answered} {
+        error "fence_patch: rdata\[$bit\] is not held by a NOR2 of its QN and answered"
+    }
+    rewire $hold B $early_answered
+}
 for {set bit 0} {$bit < 6} {incr bit} {
     set rdata [register u_ring_node_top.rdata\[$bit\]]
     set old [pin_net $rdata D]
@@ -335,8 +408,8 @@ for {set bit 0} {$bit < 6} {incr bit} {
 set pairs 3
 set compared {}
 set compared_n {}
-set force_odd {}
-set force_even {}
+set force_odd_n {}
+set force_even_n {}
 
 # The FENCE terms of each pair are kept in spare flops of their own beside the choice gates,
 # loaded with the terms of the next FENCE value: a mux between the terms of the written data and
@@ -345,11 +418,11 @@ set force_even {}
 # these gates and flops stand beside the pair's MIRROR flop. A flop's D holds its term inverted,
 # so its QN is the term.
 #     differ = even != odd,  odd_n = !(even & !odd),  even_n = !(odd & !even)
-#     compared = MIRROR & !differ          force_odd = MIRROR & even & !odd
+#     compared = MIRROR & !differ          force_odd_n = !(MIRROR & even & !odd)
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set mirror_register [register u_top_registers.mirror_enable\[$pair\]]
     set mirror_n [pin_net $mirror_register QN]
-    set pair_site [location $mirror_register]
+    set pair_site [lindex $choice_sites $pair]
     set even [lindex $fence [expr {2 * $pair}]]
     set odd [lindex $fence [expr {2 * $pair + 1}]]
     set even_data [lindex $fence_d [expr {2 * $pair}]]
@@ -369,28 +442,13 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
         set d [gate ao22 pair${pair}_${name}_d [list A1 $load_drive A2 $data B1 $keep_drive B2 $now] $pair_site]
         dict set held $name [flop clk_flop pair${pair}_$name $d $pair_site]
     }
-    lappend compared [gate nor2 pair${pair}_compared [list A $mirror_n B [dict get $held differ]] $pair_site]
-    lappend compared_n [gate or2 pair${pair}_compared_n [list A $mirror_n B [dict get $held differ]] $pair_site]
-    lappend force_odd [gate nor2 pair${pair}_force_odd [list A $mirror_n B [dict get $held odd_n]] $pair_site]
-    lappend force_even [gate nor2 pair${pair}_force_even [list A $mirror_n B [dict get $held even_n]] $pair_site]
-}
-
-# Each lane's routing gates name the pair choices: eco_laneL_even_ahead and _odd_ahead are AO222
-# of the lane's pair picks with the pairs' choices.
-proc lane_choices {lane side} {
-    set gate [cell eco_lane${lane}_${side}_ahead]
-    set found {}
-    foreach {pick choice} {A1 A2 B1 B2 C1 C2} {
-        foreach {one other} [list $pick $choice $choice $pick] {
-            if {[regexp {^eco_lane[0-9]+_pair([0-9])_out$} [[pin_net $gate $one] getName] -> pair]} {
-                dict set found $pair [list [pin_net $gate $one] [pin_net $gate $other]]
-            }
-        }
-    }
-    if {[dict size $found] != 3} {
-        error "fence_patch: eco_lane${lane}_${side}_ahead does not pick three pairs"
-    }
-    return $found
+    # MIRROR's QN drives the fence's gates through one spare buffer, so that its own loads keep
+    # the edge that they had.
+    set mirror_drive [gate bufstrong pair${pair}_mirror_n [list A $mirror_n] $pair_site]
+    lappend compared [gate nor2 pair${pair}_compared [list A $mirror_drive B [dict get $held differ]] $pair_site]
+    lappend compared_n [gate or2 pair${pair}_compared_n [list A $mirror_drive B [dict get $held differ]] $pair_site]
+    lappend force_odd_n [gate or2 pair${pair}_force_odd_n [list A $mirror_drive B [dict get $held odd_n]] $pair_site]
+    lappend force_even_n [gate or2 pair${pair}_force_even_n [list A $mirror_drive B [dict get $held even_n]] $pair_site]
 }
 
 # Each choice's last gate takes MIRROR's value, from any inverter of its QN, or the QN itself
@@ -398,9 +456,16 @@ proc lane_choices {lane side} {
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set mirror_n [pin_net [register u_top_registers.mirror_enable\[$pair\]] QN]
     set mirror_values {}
-    foreach iterm [$mirror_n getITerms] {
-        if {[$iterm isInputSignal] && [string match INV* [master_of [$iterm getInst]]]} {
-            lappend mirror_values [pin_net [$iterm getInst] Y]
+    set copies [list $mirror_n]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        foreach iterm [[lindex $copies $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [master_of [$iterm getInst]]
+            if {[string match INV* $master]} {
+                lappend mirror_values [pin_net [$iterm getInst] Y]
+            } elseif {[string match BUF* $master]} {
+                lappend copies [pin_net [$iterm getInst] Y]
+            }
         }
     }
     foreach side {even odd} {
@@ -413,7 +478,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
         foreach gate $gates {
             foreach iterm [$gate getITerms] {
                 if {![$iterm isInputSignal]} continue
-                set net [$iterm getNet]
+                set net [unbuffered [$iterm getNet]]
                 if {$net in $mirror_values} {
                     rewire $gate [[$iterm getMTerm] getName] [lindex $compared $pair]
                     incr found
@@ -429,20 +494,33 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
 }
 
-# Each choice of a split pair is held off through its last gate's MIRROR pin, and an OR2 beside
-# the lane gates adds the pair's forcing term: the even choice takes force_even, where the odd
-# tile is fenced, and the odd choice force_odd. The OR2 is the one spare gate in the credit loop.
+# Each choice of a split pair is held off through the MIRROR pin of the gate ahead of its last
+# inverter, and the pair's forcing term then enters in place of that inverter: a spare NAND2 of
+# the held-off value and the inverted forcing term takes the choice's loads, so the loop keeps its
+# depth. The even choice takes force_even, where the odd tile is fenced, and the odd choice
+# force_odd. The gate that it stands in for keeps its inputs and drives nothing. A choice whose
+# last gate is an AND2 takes a spare AO22 in its place in the same way, with the forcing term on
+# both B pins, and any other takes the forcing term through a spare OR2 after it.
 for {set pair 0} {$pair < $pairs} {incr pair} {
-    foreach side {even odd} forcing [list [lindex $force_even $pair] [lindex $force_odd $pair]] {
+    foreach side {even odd} forcing_n [list [lindex $force_even_n $pair] [lindex $force_odd_n $pair]] {
         set choice [lindex [dict get [lane_choices 0 $side] $pair] 1]
+        set last [driver $choice]
         set loads {}
         foreach iterm [$choice getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads $iterm
             }
         }
-        set site [location [[lindex $loads 0] getInst]]
-        set forced [gate or2 pair${pair}_${side}_ahead [list A $choice B $forcing] $site]
+        if {[string match INV* [master_of $last]]} {
+            set forced [gate nand2 pair${pair}_${side}_ahead [list A [pin_net $last A] B $forcing_n] [location $last]]
+        } elseif {[string match AND2* [master_of $last]]} {
+            set forcing [gate inv pair${pair}_${side}_force [list A $forcing_n] [location $last]]
+            set forced [gate ao22 pair${pair}_${side}_ahead [list A1 [pin_net $last A] A2 [pin_net $last B] \
+                B1 $forcing B2 $forcing] [location $last]]
+        } else {
+            set forcing [gate inv pair${pair}_${side}_force [list A $forcing_n] [location $last]]
+            set forced [gate or2 pair${pair}_${side}_ahead [list A $choice B $forcing] [location [[lindex $loads 0] getInst]]]
+        }
         foreach iterm $loads {
             rewire [$iterm getInst] [[$iterm getMTerm] getName] $forced
         }
@@ -452,7 +530,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # REPEATERS
 # Loads more than 40 um from their driver go onto a chain of spare buffers, the first beside the
 # driver and then one about every 90 um, so that no gate drives a long wire beside its near
-# loads. A scan input stays where it is.
+# loads. A scan input stays where it is. A step with no free buffer within 25 um of its site is
+# left out, and loads whose middle lies within 40 um of the driver take no chain.
 proc take_buffer {site} {
     lassign $site x y
     set best ""
@@ -468,8 +547,8 @@ proc take_buffer {site} {
             }
         }
     }
-    if {$best eq ""} {
-        error "fence_patch: no free spare buffer"
+    if {$best eq "" || $best_distance - ($best_kind eq "buf" ? 60 * $::dbu : 0) > 25 * $::dbu} {
+        return ""
     }
     return $best_kind
 }
@@ -488,12 +567,19 @@ proc repeat {net} {
     if {![llength $far]} return
     lassign [centre [lmap iterm $far {$iterm getInst}]] tx ty
     set length [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$length < 40 * $::dbu} return
     set count [expr {1 + int($length / (90.0 * $::dbu))}]
     set source $net
+    set placed 0
     for {set step 0} {$step < $count} {incr step} {
         set site [list [expr {round($x + ($tx - $x) * $step / double($count))}] [expr {round($y + ($ty - $y) * $step / double($count))}]]
-        set source [gate [take_buffer $site] [$net getName]_repeat_$step [list A $source] $site]
+        set kind [take_buffer $site]
+        if {$kind eq ""} continue
+        set source [gate $kind [$net getName]_repeat_$step [list A $source] $site]
+        incr placed
     }
+    if {!$placed} return
+    set count $placed
     foreach iterm $far {
         release $iterm
         $iterm connect $source

@@ -1,11 +1,12 @@
 Spare cells and the fence in metal alone
 ========================================
 
-The fence revision is to be made on the mirroring revision's routed database in metal alone,
-from spare cells that the base holds. Runs spares-1 and spares-2 put two plans of spare cells
-into the base, and runs fence-eco-1 and fence-eco-2 mapped the fence logic onto them with
-``make fence-layout``. Every trial changed wires and vias only, but none met timing. The
-committed mapping, trial 2l, misses by 35.7 ps at SS, and the fence revision is not signed off.
+The fence revision is made on the mirroring revision's routed database in metal alone, from
+spare cells that the base holds. Runs spares-1, spares-2 and spares-3 put three plans of spare
+cells into the base, and runs fence-eco-1 to fence-eco-3 mapped the fence logic onto them with
+``make fence-layout``. Every trial changed wires and vias only. On the first two plans none met
+timing; the best, trial 2l, missed by 35.7 ps at SS. On the third plan, whose gates inside the
+dispatcher's fence are SLVT, trial 3h meets timing with +5.5 ps and is the committed mapping.
 
 Spare cells in the base
 -----------------------
@@ -14,20 +15,24 @@ Both runs built the base from its global placement on with the spares stage and 
 mirroring revision on it by its ECO stage. The figures are the flow's own at the final stage,
 and the credit loop's worst slack is from ``make eco-timing``.
 
-=====================================  ======================  ======================
-Figure                                 spares-1                spares-2
-=====================================  ======================  ======================
-Islands (fence, beside units, spine)   34 (6, 6, 22)           30 (12, 6, 12)
-Spare cells and tie cells              822 and 170             846 and 180
-Strong buffers (BUFx4)                 34                      60
-Base worst setup / hold                +49.5 / +4.9 ps         +25.3 / +3.5 ps
-Mirroring ECO cells added, moved       126, 0                  128, 0
-Mirroring worst setup / hold           +26.2 / +5.8 ps         +25.4 / +6.3 ps
-Credit loop, base / mirroring          not measured            +100.3 / +34.8 ps
-=====================================  ======================  ======================
+=====================================  ================  ================  ================
+Figure                                 spares-1          spares-2          spares-3
+=====================================  ================  ================  ================
+Islands (fence, beside units, spine)   34 (6, 6, 22)     30 (12, 6, 12)    30 (12, 6, 12)
+Spare cells and tie cells              822 and 170       846 and 180       846 and 180
+Strong buffers (BUFx4)                 34                60                60
+Gates inside the dispatcher's fence    RVT               RVT               SLVT
+Base worst setup / hold                +49.5 / +4.9 ps   +25.3 / +3.5 ps   +41.1 / +7.2 ps
+Mirroring ECO cells added, moved       126, 0            128, 0            154, 0
+Mirroring worst setup / hold           +26.2 / +5.8 ps   +25.4 / +6.3 ps   +27.9 / +7.2 ps
+Credit loop, mirroring                 not measured      +34.8 ps          +32.9 ps
+=====================================  ================  ================  ================
 
-Run spares-2 is the plan in the design specification, section Spare cells. The base's worst
-path there lies in the collector, not in the credit loop.
+Run spares-3 is the plan in the design specification, section Spare cells. It differs from
+spares-2 only in the thresholds of the gates and buffers in the dispatcher's twelve islands,
+whose footprints are the same, yet the flow's later stages came out otherwise, with the base's
+worst setup 15.8 ps better and its ECO adding 26 cells more. Where in the flow the two builds part
+was not traced. The base's worst path in spares-2 lies in the collector, not in the credit loop.
 
 A sign-off run of the base on spares-2 alone, in its build folder, passed 28 items and failed
 levels and record, because the tile had no run of its own in that folder (the engine's power read
@@ -109,15 +114,53 @@ Trial 2l is the committed mapping, run again from the committed script with the 
 - 246 spare cells left free in the dispatcher's twelve islands, among them 11 scan flops, 35
   NAND2, 18 NOR2, 24 AOI21, 24 OAI21, 18 AOI22, 15 AO22, 22 INV and 15 BUFx4.
 
+Trials on the third plan
+------------------------
+
+Run fence-eco-3 mapped the fence onto spares-3. The mirroring revision's netlist there has
+repair's buffers on MIRROR's QN, on the ring node's hold selects and on answered, so the patch
+script first learned to look through buffers to the net behind them. Each trial below changed
+the script for a cause read from the worst path of the one before.
+
+=====  =======================================================================  ==========
+Trial  Mapping                                                                  Worst SS
+=====  =======================================================================  ==========
+3a     2l, looking through buffers: the read path takes answered after          -127.1 ps
+       repair's four buffers
+3b     answered taken ahead of the buffers; the rdata bits' old hold NOR2 is    -63.6 ps
+       still fed late and the AO22 after it adds 134 ps
+3c     bits 3 to 5 held through a spare buffer on early answered; the credit    -19.8 ps
+       loop through the SLVT OR2 on a choice (39.7 ps)
+3d-3e  a spare NAND2 of the held-off value and the inverted forcing term in     -33.4 ps
+       place of a choice's last inverter, an OR2 after other last gates; the
+       fence's four gates a pair load MIRROR's QN to a 218 ps slew
+3f     MIRROR through one spare buffer, a spare AO22 in place of a last AND2;   -21.7 ps
+       the pair terms' gates sit by the MIRROR flops and take RVT spares
+       from the top registers' islands
+3g     the loop's gates take their spares before any other part, the pair       -5.3 ps
+       terms built beside their choices; the read select crosses the spine
+       through repeaters taken 30 to 60 um off their sites
+3h     a repeater only where a free buffer lies within 25 um of its site, and   +5.5 ps
+       no chain for loads whose middle is within 40 um of the driver
+=====  =======================================================================  ==========
+
+Trial 3h
+--------
+
+Trial 3h is the committed mapping. ``make fence-layout`` and ``make fence-timing`` give:
+
+- worst setup +5.5 ps at SS (the credit loop, into u_dispatcher.u_skid.ready), worst hold
+  +6.6 ps at FF in func and shift mode;
+- the credit loop's slack into the free counters: +32.9 ps in the mirroring revision and
+  +12.1 ps in the fence revision;
+- 0 cells added, removed, resized or moved, and 0 router markers;
+- 152 spare cells used: 27 BUFx4, 20 NOR2, 9 NAND2, 7 AND2, 10 OR2, 21 INV, 17 AO22, 13 AOI22,
+  6 XNOR2, 19 scan flops on clk and 3 on ring_clk.
+
 What is left
 ------------
 
-The loop needs a faster cell than the spares offer for the one gate that the fence puts into it.
-Islands in the dispatcher's fence with SLVT OR2x2 and NAND2x2 spares, the thresholds of the
-choice gates themselves, are the change that the next base should carry. The reset's path into
-the pair terms needs its own look once the loop passes.
-
-Not run: the proof of the finished netlist against the fence RTL, which must relate the held
-terms and the address match to FENCE, MIRROR and access_address and has not been shown to work,
-the fence revision's own checks (``make fence-own-checks``) and its sign-off
-(``signoff/wmr_engine_fence.toml``), because the layout stage stops before its final database.
+The pair terms' and the address match's flops are state that the fence RTL does not hold, so the
+proof of the finished netlist against the fence RTL must relate them to FENCE, MIRROR and
+access_address. Its result is recorded with the fence revision's own checks in
+``runs/signoff.rst``.
