@@ -1001,13 +1001,20 @@ MIRROR bit. In the fence revision the gate takes a pair enable that is
 clear when exactly one tile is fenced, and a forcing term is ORed after
 it::
 
-    split       = MIRROR[p] & (FENCE[2p] ^ FENCE[2p+1])
-    even_ahead  = (MIRROR[p] & !split & (free[2p] > free[2p+1])) | (split & FENCE[2p+1])
-    odd_ahead   = (MIRROR[p] & !split & (free[2p] < free[2p+1])) | (split & FENCE[2p])
+    same        = FENCE[2p] == FENCE[2p+1]
+    to_even     = FENCE[2p+1] & !FENCE[2p]
+    to_odd      = FENCE[2p] & !FENCE[2p+1]
+    even_ahead  = (MIRROR[p] & same & (free[2p] > free[2p+1])) | (MIRROR[p] & to_even)
+    odd_ahead   = (MIRROR[p] & same & (free[2p] < free[2p+1])) | (MIRROR[p] & to_odd)
 
-split, the enable and both forcing terms come from register bits that
-change only on ring writes, so they settle early in the cycle and stay off
-the loop. The loop gains only the OR after each comparison, which lies
+The top registers hold same, to_even and to_odd in flops of their own,
+loaded with FENCE and from the same write data, and the top ring node
+holds the match of FENCE's address in a flop loaded with the access
+address. Both always equal what they stand for, and both are there
+because the layout needs them (section Layout below), so the RTL holds
+the same registers as the finished netlist. The enable and both forcing
+terms come from register bits that change only on ring writes, so they
+settle early in the cycle and stay off the loop. The loop gains only the OR after each comparison, which lies
 between the comparison and the redirected tile bit that feeds the base's
 credit check in the routed mirroring revision. Where the routed comparison
 ends in a gate that takes the MIRROR bit, a spare AO21 can take over that
@@ -1144,7 +1151,8 @@ Identity               The base bench's nine runs, four mirroring runs, fence_ze
 Grant traces           The dispatcher model with FENCE against the fence RTL over
                        the whole workload, with FENCE written while queries are in
                        flight, in every cycle. A model that ignores FENCE, and a
-                       copy of the RTL whose split term is an OR, must fail.
+                       copy of the RTL whose pair term same is !(FENCE[2p] |
+                       FENCE[2p+1]), must fail.
 =====================  ==============================================================
 
 Run fence-rtl-1 gave 61 passed and 0 failed in ``make fence-tests``, and

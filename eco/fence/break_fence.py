@@ -3,10 +3,11 @@ import pathlib
 import shutil
 import sys
 
-# The fault takes a pair with both tiles fenced as split, so its lanes cross to the partner tile.
-FILE = "rtl/wmr_dispatcher.sv"
-FENCE_XOR = "(fence[2*pair] ^ fence[2*pair+1])"
-FENCE_OR = "(fence[2*pair] | fence[2*pair+1])"
+# The fault takes a pair with both tiles fenced out of the choice by free counts, so its lanes
+# stay on their addressed tiles.
+FILE = "rtl/wmr_top_registers.sv"
+PAIR_TERM = "access_wdata[2*pair] == access_wdata[2*pair+1]"
+BROKEN_TERM = "!(access_wdata[2*pair] | access_wdata[2*pair+1])"
 
 
 def main():
@@ -19,11 +20,11 @@ def main():
     # The edit must land exactly once, or the copy is not the one that the check expects.
     path = out / FILE
     text = path.read_text()
-    found = text.count(FENCE_XOR)
+    found = text.count(PAIR_TERM)
     if found != 1:
-        sys.exit(f"{FILE}: the split term occurs {found} times, expected once")
-    path.write_text(text.replace(FENCE_XOR, FENCE_OR))
-    print(f"{FILE}: split term changed from XOR to OR in {out}")
+        sys.exit(f"{FILE}: the pair term occurs {found} times, expected once")
+    path.write_text(text.replace(PAIR_TERM, BROKEN_TERM))
+    print(f"{FILE}: pair term changed from equality to NOR in {out}")
 
 
 if __name__ == "__main__":
