@@ -25,15 +25,31 @@ $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/re
 	$(call equivalence_reference,$(ENGINE),$(FENCE_LAYOUT_EQUIVALENCE_RTL),$(ENGINE_LIBS),$(EQUIVALENCE_OMIT_PORTS),$@)
 
 # FINISHED NETLIST
+# The spare flops that hold the fence's state take the names of the fence RTL's registers, as
+# the patch stage recorded them, and those that hold a complement get an inverter on each side,
+# so that eqcheck pairs every register by name and polarity.
+FENCE_PATCH_RECORD = $(FENCE_LAYOUT_DIR)/reports/fence_patch.txt
+
 $(FENCE_LAYOUT_EQUIVALENCE_DIR)/netlist.stamp: $(FENCE_LAYOUT_DIR)/final.odb FORCE
-	$(call stamp_inputs,$(FENCE_LAYOUT_DIR)/final.odb flow/write_netlist.tcl,$(EQUIVALENCE_OMIT_PORTS))
+	$(call stamp_inputs,$(FENCE_LAYOUT_DIR)/final.odb $(FENCE_PATCH_RECORD) flow/write_netlist.tcl scripts/fence_proof_netlist.py,$(EQUIVALENCE_OMIT_PORTS))
 
 $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/netlist.stamp
 	@echo "finished netlist of the fence engine, log in $(FENCE_LAYOUT_EQUIVALENCE_DIR)/write_netlist.log"
 	@mkdir -p $(@D)
 	@env FLOW_NETLIST_DB=$(FENCE_LAYOUT_DIR)/final.odb FLOW_NETLIST=$(FENCE_LAYOUT_EQUIVALENCE_DIR)/final.v \
-	  FLOW_CHECK_NETLIST=$@ FLOW_CHECK_OMIT_PORTS="$(EQUIVALENCE_OMIT_PORTS)" \
+	  FLOW_CHECK_NETLIST=$(FENCE_LAYOUT_EQUIVALENCE_DIR)/written.v FLOW_CHECK_OMIT_PORTS="$(EQUIVALENCE_OMIT_PORTS)" \
 	  $(call place_and_route,flow/write_netlist.tcl,$(FENCE_LAYOUT_EQUIVALENCE_DIR)/write_netlist.log)
+	python3 scripts/fence_proof_netlist.py $(FENCE_LAYOUT_EQUIVALENCE_DIR)/written.v --records $(FENCE_PATCH_RECORD) --out $@
+
+# The renaming must stop on a record whose spare flop is not in the netlist.
+.PHONY: fence-proof-netlist-selftest
+fence-proof-netlist-selftest: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v
+	@sed 's/^register fence_0 .*/register fence_0 spare_99_flop_9/' $(FENCE_PATCH_RECORD) > $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.txt
+	@! python3 scripts/fence_proof_netlist.py $(FENCE_LAYOUT_EQUIVALENCE_DIR)/written.v \
+	  --records $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.txt --out $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad.v \
+	  > $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.log 2>&1 || { echo "self-test: a missing spare flop was accepted"; exit 1; }
+	@grep -q 'spare_99_flop_9 (fence_0) is not in' $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.log
+	@echo "self-test: a record of a missing spare flop failed as expected"
 
 # JOB
 $(FENCE_LAYOUT_EQUIVALENCE_DIR)/job.stamp: FORCE
@@ -51,4 +67,4 @@ $(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.stamp: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inp
 $(FENCE_LAYOUT_EQUIVALENCE_DIR)/verdict.txt: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.stamp
 	$(call prove_equal,$(FENCE_LAYOUT_EQUIVALENCE_DIR),$(FENCE_LAYOUT_EQUIVALENCE_DIR)/proof.log,$@)
 
-fence-layout-equivalence: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/verdict.txt
+fence-layout-equivalence: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/verdict.txt fence-proof-netlist-selftest
