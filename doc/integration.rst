@@ -19,8 +19,9 @@ Hand-off set
 
 ``make handoff`` copies the flow's results for the base revision into
 ``build/handoff/base``, those of the mirroring revision into
-``build/handoff/mirroring`` and the tile's into ``build/handoff/tile``.
-The tile is frozen, so its folder serves both revisions. Each folder has a
+``build/handoff/mirroring``, those of the fence revision into
+``build/handoff/fence`` and the tile's into ``build/handoff/tile``. The
+tile is frozen, so its folder serves every revision. Each folder has a
 README that lists its files with their sizes and checksums, the runs and
 databases that they come from and the commit of the checkout.
 
@@ -35,13 +36,16 @@ tile        Tile GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF,
 mirroring   The same files for the ECO engine, and in ``eco/`` the
             change's patches, tests and make rules with the ECO stage's
             layout scripts
+fence       The same files for the fence engine, and in ``eco/`` the fence
+            change's patches, tests and make rules with the fence stage's
+            layout scripts
 ==========  ==============================================================
 
 The kit has one set of extraction rules, so there is one RC corner and
 one SPEF serves the SS, TT and FF timing models alike. The SRAM macros
 have typical timing only, which every corner reads with a 10% derate, and
 every figure of a path through them is an estimate. The kit has no GDS of
-the SRAM macros, so their cells in both GDS files are empty.
+the SRAM macros, so their cells in every GDS file are empty.
 
 Each timing model comes from the finished layout in a session with its
 corner alone, from constraints without the port driving cell, so the
@@ -54,7 +58,8 @@ Constraints
 -----------
 
 Each folder holds plain SDC for every mode (func, shift and capture) at every corner (slow,
-typical and fast), named after the level, the mode and the corner, for example
+typical and fast). There are four levels: the tile and the base, mirroring and fence engines.
+The files are named after the design, the mode and the corner, for example
 ``wmr_engine_func_slow.sdc``. A file holds plain commands only: the clocks, their uncertainty,
 the derates, the mode's case analysis, the port drivers and loads, every port delay, the reset
 and crossing bounds as numbers, and each exception with the comment that gives its reason. It
@@ -73,9 +78,10 @@ in that register and in the reset bounds, which count its arrival.
 A chip flow reads, for each mode and corner it times, the netlist, the SPEF, the kit's Liberty
 of that corner (and for the engine the tile's timing model of that corner) and then the SDC of
 that mode and corner. ``make handoff-check`` does exactly that in a fresh timing session for
-every level, mode and corner, and compares it with a session on the project's own constraints.
-Run handoff-2 found every end point's setup and hold slack equal within 0.001 ps in all 27
-cases (``runs/handoff.rst``).
+every level (tile, base, mirroring and fence), mode and corner, and compares it with a session
+on the project's own constraints. Run handoff-2 found every end point's setup and hold slack
+equal within 0.001 ps in all 27 cases of the tile, base and mirroring levels
+(``runs/handoff.rst``). The fence level was added later and was not part of that run.
 
 Outline and pins
 ================
@@ -414,6 +420,130 @@ beside lanes for tiles 6 and 7. Such a beat waits until credits return,
 as a beat for a full queue does. While both tiles of a pair take a load,
 that wait lasts for the whole load, so software should not send such
 beats then.
+
+Fence revision
+==============
+
+The fence revision is the mirroring revision with a tile fence added as
+a change in metal alone. It takes one tile of an enabled pair out of
+service while its partner answers the pair's queries, so that the tile can
+be reloaded without stopping them, or kept out of use when its memories
+fail. The streams, their formats, the port timing and every register but
+FENCE are those of the mirroring revision (interface specification,
+section Tile fence revision).
+
+The differences seen by the chip are these:
+
+- FENCE (target 0, address 0x11) holds one fence bit per tile in bits 5:0,
+  and bits 31:6 read zero. In the base and mirroring revisions FENCE reads
+  zero after any write.
+- A pair whose MIRROR bit is set and exactly one of whose tiles is fenced
+  is split, and every query for a split pair goes to its unfenced tile
+  whatever the free counts. With both or neither tile fenced, or with the
+  MIRROR bit clear, FENCE changes nothing.
+- Queries for tiles 6 and 7 still go to tile 0, which answers them with
+  status TILE, even while tile 0 is fenced.
+- While no pair is split, every query is routed as in the mirroring
+  revision. With FENCE at zero since the last core reset, the fence
+  revision behaves cycle for cycle like the mirroring revision in func
+  mode at every engine port.
+- The top's scan chains hold the flops that the fence uses, so scan_out
+  differs in shift and capture, and test patterns are made for this
+  revision too.
+- The revision has its own GDS, netlist, parasitics and timing views. Its
+  outline, pins, supply pins, reserved M6 bands, clock tree and tiles are
+  those of the mirroring revision.
+
+Fencing a tile
+--------------
+
+A FENCE write takes all six bits at once, so every write carries the bits
+of the other pairs as they stand. Software keeps its own copy of FENCE or
+reads it before each write. A tile f of pair p, whose partner is tile g,
+is fenced and reloaded as follows, with MIRROR bit p set throughout:
+
+1. Tell the revisions apart first. With every MIRROR bit clear, read
+   FENCE, write 1 to it, read it again and write back the value of the
+   first read. The second read gives 1 only in the fence revision, and the
+   probe changes no routing because FENCE acts only on enabled pairs.
+2. Write FENCE with bit f set and bit g clear. Every beat taken at q_*
+   after the write's response has been received is routed with the new
+   bits, so every query for the pair then goes to tile g.
+3. Wait for the result of every query with tile field f or g that was
+   offered before the write's response was received, and when f is 0 also
+   of every such query with tile field 6 or 7. These results show that
+   tile f is drained. STATUS alone does not, because its bit 2 sees only
+   the contexts, and a query can still wait in the tile's spine queue or
+   input buffer.
+4. Load tile f with packets whose masks name tile f alone. When f is 0, no
+   query for tiles 6 or 7 is sent from step 2 until the load is finished,
+   because tile 0 takes them whatever FENCE holds and they would wait
+   behind its load. Then read tile f's STATUS, with reads sent after ld_*
+   has taken the last beat of the final packet, until a read gives bit 0
+   set and bit 1 clear.
+5. If tile f now holds the same image as tile g, clear FENCE bit f. The
+   pair choice of the mirroring revision then applies again.
+
+If the new image differs from tile g's, step 5 moves the fence instead.
+One write sets bit g and clears bit f, so every query offered after its
+response has been received is answered from the new image. Tile g is then
+drained and reloaded by steps 3 and 4 with the roles swapped, and bit g is
+cleared.
+
+The order of the other writes matters in these cases:
+
+- A pair that is enabled while one of its tiles is to stay fenced is
+  written FENCE first and MIRROR second, so that its lanes never follow
+  the plain pair choice. The fenced tile is then drained as in step 3,
+  counting the queries offered before the MIRROR write's response.
+- A core reset clears FENCE together with MIRROR. A tile that is kept
+  fenced for failed memories is fenced again before its pair is enabled.
+- A ring reset leaves FENCE as it is. A FENCE write that a ring reset may
+  have dropped is checked by reading FENCE back once ring_in_ready has
+  risen again.
+- Fencing both tiles of a pair returns it to the plain pair choice, so
+  software that needs both tiles out of service stops sending queries for
+  the pair. Software does not fence a tile while its partner takes an
+  image, because the pair's queries would then wait behind that load.
+
+Metal change
+------------
+
+The fence logic is mapped onto spare cells that the base already holds.
+The figures below come from a one-off comparison of the final DEF of run
+fence-eco-3 with the mirroring revision's final DEF, and from the route
+stage's list of the nets that it routed again. The comparison is no
+committed check; sign-off's frozen check judges the same layers. The components with their masters, places and orientations,
+the pins, the supply nets and every section but the signal nets are equal
+in the two DEFs. No cell was added, removed, moved or resized, so nothing
+below M1 changed and the base layers are those of the mirroring revision.
+
+The route stage routed again the 268 nets whose pins the patch changed,
+130 of them new. Seven of these are left with a single pin and no wire:
+five outputs of mirroring gates that the fence gates stand in for, and
+two tie-low nets of spare islands whose spares were all taken. The other
+261 nets carry new wires on these layers:
+
+=====  ===============  =====  ==============
+Layer  Nets with wires  Via    Nets with vias
+=====  ===============  =====  ==============
+M2     261              VIA12  261
+M3     258              VIA23  258
+M4     178              VIA34  178
+M5     124              VIA45  124
+M6     73               VIA56  73
+M7     46               VIA67  46
+=====  ===============  =====  ==============
+
+No wire was drawn on M1, M8 or M9, and M1 gains only the lower enclosures
+of the VIA12 cuts on cell pins. Every new M6 wire lies in the spine,
+outside the reserved M6 bands. The router also moved short pieces of six
+other nets beside the new wires, with wires on M2 to M7 and vias from
+VIA12 to VIA67. Their pins are unchanged, and they are not in the route
+stage's list.
+
+The fence revision has no sign-off run of its own yet and is in no
+release.
 
 Status
 ======

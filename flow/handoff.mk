@@ -11,11 +11,11 @@ HANDOFF_MODES = func shift capture
 HANDOFF = $(PINNED) python3 scripts/handoff.py
 PIN_ORDER = $(PINNED) python3 scripts/pin_order.py
 
-.PHONY: handoff handoff-base handoff-tile handoff-mirroring pin-order pin-order-selftest
+.PHONY: handoff handoff-base handoff-tile handoff-mirroring handoff-fence pin-order pin-order-selftest
 
 # A new run name rewrites the READMEs.
 $(HANDOFF_DIR)/names.stamp: FORCE
-	$(call stamp_inputs,scripts/handoff.py,$(HANDOFF_TILE_RUN) $(HANDOFF_ENGINE_RUN) $(HANDOFF_ECO_RUN))
+	$(call stamp_inputs,scripts/handoff.py,$(HANDOFF_TILE_RUN) $(HANDOFF_ENGINE_RUN) $(HANDOFF_ECO_RUN) $(HANDOFF_FENCE_RUN))
 
 # PIN ORDER
 $(TILE_DIR)/pin_order.csv: $(TILE_DIR)/final.odb scripts/pin_order.py
@@ -68,6 +68,7 @@ PLAIN_SDC = $(PINNED) python3 scripts/plain_sdc.py
 PLAIN_SDC_LIBS_tile = TILE_VIEW_LIBS
 PLAIN_SDC_LIBS_base = ENGINE_VIEW_LIBS
 PLAIN_SDC_LIBS_mirroring = ENGINE_VIEW_LIBS
+PLAIN_SDC_LIBS_fence = ENGINE_VIEW_LIBS
 
 # $(call plain_sdc_records,LEVEL)
 plain_sdc_records = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS),$(PLAIN_SDC_RECORDS)/$(1)/$(mode)_$(corner).json))
@@ -85,7 +86,8 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS), \
   $(eval $(call plain_sdc_record,tile,$(TILE_DIR),$(TILE_SDC),$(mode),$(corner))) \
   $(eval $(call plain_sdc_record,base,$(ENGINE_DIR),$(ENGINE_SDC),$(mode),$(corner))) \
-  $(eval $(call plain_sdc_record,mirroring,$(ECO_LAYOUT_DIR),$(ENGINE_SDC),$(mode),$(corner)))))
+  $(eval $(call plain_sdc_record,mirroring,$(ECO_LAYOUT_DIR),$(ENGINE_SDC),$(mode),$(corner))) \
+  $(eval $(call plain_sdc_record,fence,$(FENCE_LAYOUT_DIR),$(ENGINE_SDC),$(mode),$(corner)))))
 
 # $(call plain_sdc_files,LEVEL,DESIGN,SDC,DATABASE_DIR,RUN,FOLDER)
 define plain_sdc_files
@@ -143,16 +145,18 @@ $(HANDOFF_TILE)/README.rst: $(TILE_DIR)/final.gds $(TILE_VIEW_DIR)/$(TILE).lef $
 
 handoff-tile: $(HANDOFF_TILE)/README.rst
 
-handoff: handoff-base handoff-tile handoff-mirroring
+handoff: handoff-base handoff-tile handoff-mirroring handoff-fence
 
 # MIRRORING REVISION
 # The ECO engine's GDS, views, netlist, parasitics, pin table and constraints, as the base's, and
-# the change itself: eco/ and the ECO stage's scripts.
+# the change itself: eco/ and the ECO stage's scripts. The fence change in eco/ goes to the fence
+# set alone.
 HANDOFF_MIRRORING = $(HANDOFF_DIR)/mirroring
 HANDOFF_ECO_RUN ?=
 HANDOFF_ECO_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(ECO_VIEW_DIR)/$(ENGINE)_$(corner).lib)
 HANDOFF_ECO_SCRIPTS = $(wildcard flow/eco_*.tcl)
-HANDOFF_ECO_FILES = $(shell git ls-files eco)
+HANDOFF_FENCE_FILES = $(shell git ls-files eco/fence.mk eco/fence)
+HANDOFF_ECO_FILES = $(filter-out $(HANDOFF_FENCE_FILES),$(shell git ls-files eco))
 
 $(ECO_LAYOUT_DIR)/pin_order.csv: $(ECO_LAYOUT_DIR)/final.odb scripts/pin_order.py
 	$(PIN_ORDER) $(ECO_LAYOUT_DIR)/final.def --design $(ENGINE) --out $@
@@ -177,6 +181,38 @@ $(HANDOFF_MIRRORING)/README.rst: $(ECO_LAYOUT_DIR)/final.gds $(ECO_VIEW_DIR)/$(E
 
 handoff-mirroring: $(HANDOFF_MIRRORING)/README.rst
 
+# FENCE REVISION
+# The fence engine's files as the mirroring revision's, and the fence change: its make rules and
+# eco/fence, with the fence stage's scripts.
+HANDOFF_FENCE = $(HANDOFF_DIR)/fence
+HANDOFF_FENCE_RUN ?=
+HANDOFF_FENCE_LIBS = $(foreach corner,$(TILE_VIEW_CORNERS),$(FENCE_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+HANDOFF_FENCE_SCRIPTS = $(wildcard flow/fence_*.tcl)
+
+$(FENCE_LAYOUT_DIR)/pin_order.csv: $(FENCE_LAYOUT_DIR)/final.odb scripts/pin_order.py
+	$(PIN_ORDER) $(FENCE_LAYOUT_DIR)/final.def --design $(ENGINE) --out $@
+
+$(HANDOFF_FENCE)/README.rst: $(FENCE_LAYOUT_DIR)/final.gds $(FENCE_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_FENCE_LIBS) \
+  $(FENCE_LAYOUT_DIR)/final.odb $(FENCE_LAYOUT_DIR)/pin_order.csv $(ECO_LAYOUT_DIR)/final.odb $(ENGINE_DIR)/final.odb \
+  $(TILE_DIR)/final.odb $(ENGINE_SDC) $(HANDOFF_FENCE_SCRIPTS) $(HANDOFF_FENCE_FILES) $(HANDOFF_DIR)/names.stamp \
+  $(call plain_sdc_records,fence) scripts/plain_sdc.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/eco/flow
+	cp $(FENCE_LAYOUT_DIR)/final.gds $(@D)/$(ENGINE).gds
+	cp $(FENCE_VIEW_DIR)/$(ENGINE).lef $(HANDOFF_FENCE_LIBS) $(@D)/
+	cp $(FENCE_LAYOUT_DIR)/final.v $(@D)/$(ENGINE).v
+	cp $(FENCE_LAYOUT_DIR)/final.spef $(@D)/$(ENGINE).spef
+	cp $(FENCE_LAYOUT_DIR)/pin_order.csv $(@D)/$(ENGINE)_pins.csv
+	$(call plain_sdc_files,fence,$(ENGINE),$(ENGINE_SDC),$(FENCE_LAYOUT_DIR),$(HANDOFF_FENCE_RUN),$(@D))
+	cp --parents $(HANDOFF_FENCE_FILES) $(@D)/
+	cp $(HANDOFF_FENCE_SCRIPTS) $(@D)/eco/flow/
+	$(HANDOFF) readme fence $(@D) --engine-database $(FENCE_LAYOUT_DIR)/final.odb --engine-run "$(HANDOFF_FENCE_RUN)" \
+	  --mirroring-database $(ECO_LAYOUT_DIR)/final.odb --mirroring-run "$(HANDOFF_ECO_RUN)" \
+	  --base-database $(ENGINE_DIR)/final.odb --base-run "$(HANDOFF_ENGINE_RUN)" \
+	  --tile-database $(TILE_DIR)/final.odb --tile-run "$(HANDOFF_TILE_RUN)"
+
+handoff-fence: $(HANDOFF_FENCE)/README.rst
+
 # PLAIN CONSTRAINTS STAND ALONE
 # A fresh session reads only a hand-off folder and the kit's Liberty, once with the project's
 # constraints as the flow reads them and once with the plain SDC of the same mode and corner.
@@ -185,16 +221,19 @@ handoff-mirroring: $(HANDOFF_MIRRORING)/README.rst
 # reference pins and the reset bounds. A plain SDC with one output budget moved by 10 ps must
 # fail both checks.
 HANDOFF_CHECK_DIR = build/handoff_check
-HANDOFF_CHECK_LEVELS = tile base mirroring
+HANDOFF_CHECK_LEVELS = tile base mirroring fence
 HANDOFF_CHECK_FOLDER_tile = $(HANDOFF_TILE)
 HANDOFF_CHECK_FOLDER_base = $(HANDOFF_BASE)
 HANDOFF_CHECK_FOLDER_mirroring = $(HANDOFF_MIRRORING)
+HANDOFF_CHECK_FOLDER_fence = $(HANDOFF_FENCE)
 HANDOFF_CHECK_DESIGN_tile = $(TILE)
 HANDOFF_CHECK_DESIGN_base = $(ENGINE)
 HANDOFF_CHECK_DESIGN_mirroring = $(ENGINE)
+HANDOFF_CHECK_DESIGN_fence = $(ENGINE)
 HANDOFF_CHECK_SDC_tile = $(TILE_SDC)
 HANDOFF_CHECK_SDC_base = $(ENGINE_SDC)
 HANDOFF_CHECK_SDC_mirroring = $(ENGINE_SDC)
+HANDOFF_CHECK_SDC_fence = $(ENGINE_SDC)
 HANDOFF_KIT_LIBS_slow = $(ASAP7_SS_LIBS)
 HANDOFF_KIT_LIBS_typical = $(subst _SS_,_TT_,$(ASAP7_SS_LIBS))
 HANDOFF_KIT_LIBS_fast = $(subst _SS_,_FF_,$(ASAP7_SS_LIBS))
@@ -225,7 +264,8 @@ endef
 
 .PHONY: handoff-check handoff-check-selftest
 
-handoff-check: $(HANDOFF_BASE)/README.rst $(HANDOFF_TILE)/README.rst $(HANDOFF_MIRRORING)/README.rst
+handoff-check: $(HANDOFF_BASE)/README.rst $(HANDOFF_TILE)/README.rst $(HANDOFF_MIRRORING)/README.rst \
+  $(HANDOFF_FENCE)/README.rst
 	@rm -rf $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(addprefix $(HANDOFF_CHECK_DIR)/,$(HANDOFF_CHECK_LEVELS))
 	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PLAIN_SDC_CORNERS), \

@@ -49,6 +49,21 @@ FOLDERS = {
         + [("eco", "The change's RTL, model and test patches, its tests and make rules, and the ECO "
                    "stage's layout scripts", "``eco/``, ``flow/eco_*.tcl``")],
     },
+    "fence": {
+        "title": "wmr_engine hand-off, fence revision",
+        "files": [("wmr_engine.gds", "GDS of the fence engine, with the tile's GDS merged into its six copies",
+                   "build/fence/layout/final.gds")]
+        + [("wmr_engine.lef", "Abstract of the fence engine", "build/fence/layout/views/wmr_engine.lef")]
+        + [(f"wmr_engine_{corner}.lib", f"Timing model at the {kit} corner, with the tile's {corner} view inside",
+            f"build/fence/layout/views/wmr_engine_{corner}.lib") for corner, kit in CORNERS]
+        + [("wmr_engine.v", "Netlist of the fence engine, fill and tap cells included", "build/fence/layout/final.v"),
+           ("wmr_engine.spef", "Parasitics of the fence engine, for every corner", "build/fence/layout/final.spef"),
+           ("wmr_engine_pins.csv", "Pin order, from the fence engine's DEF", "build/fence/layout/final.def")]
+        + [(f"wmr_engine_{mode}_{corner}.sdc", f"Plain constraints, {mode} mode, {kit} corner", "constraints/wmr_engine.sdc")
+           for mode in MODES for corner, kit in CORNERS]
+        + [("eco", "The fence change's RTL, model and test patches, its tests and make rules, and the "
+                   "fence stage's layout scripts", "``eco/fence.mk``, ``eco/fence/``, ``flow/fence_*.tcl``")],
+    },
     "tile": {
         "title": "wmr_tile hand-off",
         "files": [("wmr_tile.gds", "GDS of the tile", "build/wmr_tile/final.gds"),
@@ -66,9 +81,9 @@ FOLDERS = {
 
 NOTES = {
     "base": ["""\
-The tiles are frozen, so the tile's own files in ``../tile`` serve this revision and the
-mirroring revision alike. The SRAM macros have no GDS in the kit, and their cells in the GDS are
-empty.""", "corners", """\
+The tiles are frozen, so the tile's own files in ``../tile`` serve this revision, the mirroring
+revision and the fence revision alike. The SRAM macros have no GDS in the kit, and their cells
+in the GDS are empty.""", "corners", """\
 The timing models leave out the paths from the reset pins through the ready gates, because the
 timer writes no model arc for a path bound that names an end point. Those bounds hold only as
 the constraints give them.""", "pins"],
@@ -82,8 +97,21 @@ so the tile's own files in ``../tile`` serve this revision too.""", "corners", "
 The folder ``eco`` holds what makes the revision from the base checkout: the patches that make
 applies to a copy of the project, the mirroring tests, and the ECO stage's make rules and layout
 scripts."""],
+    "fence": ["""\
+This revision is the mirroring revision with the tile fence made in metal alone on spare cells
+of the base. The FENCE register (target 0, address 0x11) holds one bit per tile, and a pair
+whose MIRROR bit is set and exactly one of whose tiles is fenced sends every query for the pair
+to the unfenced tile. Every cell of the mirroring revision keeps its master, place and
+orientation, and only signal wires changed, so the outline, pins, supply pins, reserved M6
+bands, clock tree and tiles are the mirroring revision's and its integration holds unchanged.
+While no pair is split, the revision routes as the mirroring revision. The tiles are frozen, so
+the tile's own files in ``../tile`` serve this revision too.""", "corners", "pins", """\
+The folder ``eco`` holds what makes this revision from the mirroring revision's copy and its
+routed database: the fence patches, which make applies after the mirroring patches, the fence
+tests, and the fence stage's make rules and layout scripts. The mirroring change itself is in
+``../mirroring/eco``."""],
     "tile": ["""\
-The tile is placed six times in the engine and is the same in both revisions. The SRAM macros
+The tile is placed six times in the engine and is the same in every revision. The SRAM macros
 have no GDS in the kit, and their cells in the GDS are empty.""", "corners", "pins"],
 }
 
@@ -211,16 +239,23 @@ def main():
     readme.add_argument("--engine-run", default="")
     readme.add_argument("--base-database")
     readme.add_argument("--base-run", default="")
+    readme.add_argument("--mirroring-database")
+    readme.add_argument("--mirroring-run", default="")
     arguments = parser.parse_args()
 
     sources = []
-    if arguments.kind in ("base", "mirroring"):
+    if arguments.kind in ("base", "mirroring", "fence"):
         if not arguments.engine_database:
             raise Failed(f"the {arguments.kind} revision needs --engine-database")
         sources.append(("Engine", database(arguments.engine_database, arguments.engine_run)))
-    if arguments.kind == "mirroring":
+    if arguments.kind == "fence":
+        if not arguments.mirroring_database:
+            raise Failed("the fence revision needs --mirroring-database")
+        sources.append(("Mirroring engine under the fence change",
+                        database(arguments.mirroring_database, arguments.mirroring_run)))
+    if arguments.kind in ("mirroring", "fence"):
         if not arguments.base_database:
-            raise Failed("the mirroring revision needs --base-database")
+            raise Failed(f"the {arguments.kind} revision needs --base-database")
         sources.append(("Base engine under the ECO", database(arguments.base_database, arguments.base_run)))
     sources.append(("Tile", database(arguments.tile_database, arguments.tile_run)))
     write_readme(arguments.kind, arguments.folder, sources)

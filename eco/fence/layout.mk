@@ -85,6 +85,35 @@ fence-timing: $(FENCE_LAYOUT_DIR)/final.odb
 	$(call eco_worst_paths,$(FENCE_LAYOUT_DIR),fast,func,$(FENCE_TIMING_DIR)/fence_hold_fast.txt)
 	$(call eco_worst_paths,$(FENCE_LAYOUT_DIR),fast,shift,$(FENCE_TIMING_DIR)/fence_shift_hold_fast.txt)
 
+# HAND-OFF VIEWS
+# The fence engine's abstract and one timing view a corner, by the scripts and settings of the
+# mirroring revision's views.
+FENCE_VIEW_DIR = $(FENCE_LAYOUT_DIR)/views
+FENCE_VIEW_ENV = $(ENGINE_ENV) FLOW_STAGE_DIR=$(FENCE_LAYOUT_DIR)
+
+$(FENCE_LAYOUT_DIR)/abstract.stamp: $(FENCE_LAYOUT_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(FENCE_LAYOUT_DIR)/final.odb flow/engine_abstract.tcl $(ENGINE_OPEN) $(ENGINE_TILE_LEF),$(FENCE_VIEW_ENV))
+
+$(FENCE_VIEW_DIR)/$(ENGINE).lef: $(FENCE_LAYOUT_DIR)/abstract.stamp
+	@echo "fence engine abstract, log in $(FENCE_LAYOUT_DIR)/abstract.log"
+	@env $(FENCE_VIEW_ENV) $(call place_and_route,flow/engine_abstract.tcl,$(FENCE_LAYOUT_DIR)/abstract.log)
+
+# $(call fence_view,CORNER)
+define fence_view
+$(FENCE_LAYOUT_DIR)/view_$(1).stamp: $(FENCE_LAYOUT_DIR)/final.odb $(TILE_VIEW_DIR)/$(TILE)_$(1).lib FORCE
+	$$(call stamp_inputs,$(FENCE_LAYOUT_DIR)/final.odb flow/timing_view.tcl $(FLOW_COMMON) $(ENGINE_SDC) $$(ENGINE_VIEW_LIBS_$(1)),$$(FENCE_VIEW_ENV) $(1))
+
+$(FENCE_VIEW_DIR)/$(ENGINE)_$(1).lib: $(FENCE_LAYOUT_DIR)/view_$(1).stamp
+	@echo "fence engine timing view $(1), log in $(FENCE_LAYOUT_DIR)/view_$(1).log"
+	@env $$(FENCE_VIEW_ENV) FLOW_LIBS="$$(ENGINE_VIEW_LIBS_$(1))" FLOW_VIEW_CORNER=$(1) \
+	  $$(call place_and_route,flow/timing_view.tcl,$(FENCE_LAYOUT_DIR)/view_$(1).log)
+endef
+
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call fence_view,$(corner))))
+
+.PHONY: fence-views
+fence-views: $(FENCE_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(TILE_VIEW_CORNERS),$(FENCE_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+
 # OWN CHECKS OF THE FENCE REVISION
 # The base engine's own checks again, on the fence engine: scan shift and four-state runs of its
 # netlist, with the spare flops that the fence uses in their chains, the layout checks and flat
