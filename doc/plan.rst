@@ -1155,7 +1155,9 @@ Grant traces           The dispatcher model with FENCE against the fence RTL ove
                        FENCE[2p+1]), must fail.
 =====================  ==============================================================
 
-Run fence-rtl-1 gave 61 passed and 0 failed in ``make fence-tests``, and
+Run fence-rtl-2, on the RTL that holds the pair terms and the address
+match in registers, gave 61 passed and 0 failed in ``make fence-tests``, as
+run fence-rtl-1 had on the first form. In both,
 every seed of the grant traces matched in every cycle. With one tile of
 each pair fenced, the skewed workload gives 1.986 results a cycle when
 the even tiles are fenced and 1.962 when the odd ones are, against 3.995

@@ -157,10 +157,48 @@ Trial 3h is the committed mapping. ``make fence-layout`` and ``make fence-timing
 - 152 spare cells used: 27 BUFx4, 20 NOR2, 9 NAND2, 7 AND2, 10 OR2, 21 INV, 17 AO22, 13 AOI22,
   6 XNOR2, 19 scan flops on clk and 3 on ring_clk.
 
+Checks on trial 3h
+------------------
+
+The fence revision's own checks and a partial sign-off run (signoff-8, ``--only
+lock,slack,electrical,frozen,goals``) were made on the layout of trial 3h:
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+Scan shift, four-state          pass, every chain with the used spare flops
+Own layout checks               pass (top 47,843 cells against 48,200)
+Grant traces, fence RTL         pass, the broken model and the broken RTL fail
+``make fence-tests``            61 passed, 0 failed (run fence-rtl-2, RTL with held terms)
+Sign-off slack                  pass: setup +28.7 ps, hold +7.5 ps
+Sign-off frozen                 pass, 6 of 6 (base layers, clock tree, ports, pins, pin
+                                order, outline)
+Sign-off goals                  0 cells added, removed, moved and resized; 274 nets
+                                routed again
+Sign-off electrical             fail: 16 pins over the 320 ps slew limit at SS, worst
+                                439 ps
+Proof against the fence RTL     no answer
+==============================  ==========================================================
+
+The slew misses lie on the long wires that the patch adds from u_ring_entry.packet_data[3:5]
+to spare inverters 200 um away in island 22, and on two AOI22 inputs of the ring node's widened
+write data. Three more trials put repeaters on those nets, gave the write data's nets the
+buffers first and took the load select through a buffer, but the buffers near the top ring node
+then ran short, the misses moved to other nets, and the last trial missed setup by 65.4 ps.
+They were dropped, and trial 3h stands.
+
+The proof gave no answer three times. With the base engine's job it found no partner for the
+spare flops. The fence RTL then got registers of its own for the pair terms and the address
+match, and the finished netlist's 22 state-holding spare flops were named after the RTL's
+registers, 13 of them with an inverter on each side, since they hold a complement. Every RTL
+register then had its partner, but 33 compare points still rested on the 44 unused spare flops,
+and the search ended at its budget, with and without the reset named.
+
 What is left
 ------------
 
-The pair terms' and the address match's flops are state that the fence RTL does not hold, so the
-proof of the finished netlist against the fence RTL must relate them to FENCE, MIRROR and
-access_address. Its result is recorded with the fence revision's own checks in
-``runs/signoff.rst``.
+- The slew of the fence's long wires from the ring entry, which needs more spare buffers beside
+  the top ring node, or a mapping that takes the packet bits nearer their flops.
+- The proof of the finished netlist against the fence RTL.
+- A whole sign-off run of the fence revision, and whole runs of the base and mirroring revisions
+  on spares-3, whose slack, electrical and frozen checks alone were run (signoff-8).

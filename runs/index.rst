@@ -563,3 +563,53 @@ cell area, without taps and macros.
      - 0 (deck)
      - n/a
      - :doc:`signoff`
+   * - spares-3
+     - wmr_engine, base and mirroring
+     - GDS; the spare plan of spares-2 with SLVT gates and buffers in the dispatcher's twelve islands; mirroring ECO 154 cells added, 0 moved; credit loop +32.9 ECO
+     - +41.1 base, +27.9 ECO
+     - 0
+     - +7.2 base, +7.2 ECO
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+   * - fence-eco-3
+     - wmr_engine, fence
+     - trials 3a to 3h on spares-3; the committed mapping 3h uses 152 spare cells, changes no cell, credit loop +12.1; three later trials on the slew misses were dropped
+     - +5.5 (3h)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+   * - fence-rtl-2
+     - fence RTL
+     - the pair terms and the address match held in registers; make fence-tests 61 passed, 0 failed; fence grant traces pass, broken model and RTL fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`fence_eco`
+   * - signoff-8
+     - tile, base, mirroring, fence
+     - tile whole run SIGNOFF PASS (29); base, mirroring and fence on spares-3 with --only lock,slack,electrical,frozen,goals: slack, electrical and frozen pass on base and mirroring, the fence fails electrical on 16 slew pins; not signed off
+     - +33.4 base, +34.0 ECO, +28.7 fence
+     - 0
+     - +7.4, +7.2, +7.5
+     - 0
+     - not run
+     - n/a
+     - :doc:`fence_eco`
+   * - handoff-3
+     - all four sets
+     - make handoff-fence and make handoff-check at 4056cb4's files in the working build: 36 cases passed, fence level within 0.001 ps; not a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff`
