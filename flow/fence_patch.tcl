@@ -273,7 +273,13 @@ for {set pair 0} {$pair < 3} {incr pair} {
 
 # RING NODE WRITE DATA
 # held_wdata[5:3] on ring_clk and access_wdata[5:3] on clk widen the node's write path from
-# three bits to six, with the selects of bits 0 to 2.
+# three bits to six, with the selects of bits 0 to 2. The only spare flops on ring_clk stand in
+# the islands by the top ring node, so each new held flop takes the one of those nearest the
+# write path, and its access flop the nearest one on clk; each flop's mux gate stands beside it,
+# so that no flop's output or D crosses between islands. The four selects reach these gates
+# through one spare buffer each, placed beside the node's own selects, and each packet bit is
+# taken from the inverter that the ring entry already has on its flop's QN, through a spare
+# buffer about halfway, so that no register output drives the long wire itself.
 
 lassign [enable_mux [register u_ring_node_top.g_write.held_wdata\[0\]]] ring_hold ring_load
 lassign [enable_mux [register u_ring_node_top.access_wdata\[0\]]] core_hold core_load
@@ -285,14 +291,64 @@ for {set bit 0} {$bit < 3} {incr bit} {
     }
     lappend access_data $value
 }
+
+# $(buffer NAME NET SITE): a copy of the net from the free spare nearest SITE that drives at
+# least as much as a BUFx2: a BUFx2, an OR2x2 or AND2x2 with both inputs on the net, or a BUFx4.
+# The BUFx4s are the repeaters of the long nets across the spine, so one is taken only where it
+# is 30 um nearer than any of the others.
+proc buffer {name net site} {
+    lassign $site x y
+    set best ""
+    foreach kind {buf or2 and2 bufstrong} penalty {0 0 0 30} {
+        foreach inst [dict get $::free_spares $kind] {
+            lassign [location $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty * $::dbu}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $kind
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "fence_patch: no free spare buffer for $name"
+    }
+    if {$best in {or2 and2}} {
+        return [gate $best $name [list A $net B $net] $site]
+    }
+    return [gate $best $name [list A $net] $site]
+}
+
+# $(flop_at INST NAME D): the spare scan flop INST takes the net on D, as flop does.
+proc flop_at {inst name d} {
+    release [$inst findITerm D]
+    [$inst findITerm D] connect $d
+    lappend ::fence_registers [list $name [$inst getName]]
+    return [pin_net $inst QN]
+}
+
+set ring_site [location [driver $ring_load]]
+set core_site [location [driver $core_load]]
+set ring_load_far [buffer ring_load_far $ring_load $ring_site]
+set ring_hold_far [buffer ring_hold_far $ring_hold $ring_site]
+set core_load_far [buffer core_load_far $core_load $core_site]
+set core_hold_far [buffer core_hold_far $core_hold $core_site]
 for {set bit 3} {$bit < 6} {incr bit} {
-    set packet [pin_net [register u_ring_entry.packet_data\[$bit\]] QN]
-    set packet_bit [gate inv packet_$bit [list A $packet] $write_site]
-    set held_d [gate aoi22 held_wdata_${bit}_d [list A1 $ring_load A2 $packet_bit B1 $ring_hold] $write_site]
-    set held [flop ring_flop held_wdata_$bit $held_d $write_site]
+    set held_flop [take_spare ring_flop [list $write_site]]
+    set held_site [location $held_flop]
+    set packet_value [true_value [register u_ring_entry.packet_data\[$bit\]]]
+    if {$packet_value eq ""} {
+        error "fence_patch: packet_data\[$bit\] has no inverter on its QN"
+    }
+    lassign [location [driver $packet_value]] px py
+    set packet_bit [buffer packet_$bit $packet_value \
+        [list [expr {($px + [lindex $held_site 0]) / 2}] [expr {($py + [lindex $held_site 1]) / 2}]]]
+    set held_d [gate aoi22 held_wdata_${bit}_d [list A1 $ring_load_far A2 $packet_bit B1 $ring_hold_far] $held_site]
+    set held [flop_at $held_flop held_wdata_$bit $held_d]
     [[driver $held_d] findITerm B2] connect $held
-    set access_d [gate aoi22 access_wdata_${bit}_d [list A1 $core_load A2 $held B1 $core_hold] $write_site]
-    set access [flop clk_flop access_wdata_$bit $access_d $write_site]
+    set access_flop [take_spare clk_flop [list $held_site]]
+    set access_site [location $access_flop]
+    set access_d [gate aoi22 access_wdata_${bit}_d [list A1 $core_load_far A2 $held B1 $core_hold_far] $access_site]
+    set access [flop_at $access_flop access_wdata_$bit $access_d]
     [[driver $access_d] findITerm B2] connect $access
     lappend access_data $access
 }
@@ -302,10 +358,9 @@ for {set bit 3} {$bit < 6} {incr bit} {
 
 set valid_n [pin_net [register u_ring_node_top.access_valid] QN]
 set write_n [pin_net [register u_ring_node_top.access_write] QN]
-# The core reset of the top registers is west_rst_n, whose QN is high in reset. Its buffer tree
-# is searched for the net nearest the decode, so that the fence takes the reset where it is.
-proc reset_near {site} {
-    set nets [list [pin_net [register west_rst_n] QN]]
+# The net of a buffer tree, from its root, whose driver lies nearest the site.
+proc tree_near {root site} {
+    set nets [list $root]
     set best ""
     set best_distance 0
     while {[llength $nets]} {
@@ -325,6 +380,12 @@ proc reset_near {site} {
         }
     }
     return $best
+}
+
+# The core reset of the top registers is west_rst_n, whose QN is high in reset. Its buffer tree
+# is searched for the net nearest the decode, so that the fence takes the reset where it is.
+proc reset_near {site} {
+    tree_near [pin_net [register west_rst_n] QN] $site
 }
 
 # The address match is kept in a flop of its own, loaded with the top ring node's access address
@@ -383,7 +444,6 @@ set answered [unbuffered [pin_net $rdata_hold B]]
 set id [true_value [register u_top_registers.id_selected]]
 set selected_n [gate inv fence_selected_n [list A $selected] $address_site]
 set read [gate nor2 fence_read [list A $selected_n B $id] $address_site]
-set answer [gate and2 fence_answer [list A $answered B $read] $read_site]
 # Bits 3 to 5 are held by a NOR2 of their QN and answered alone. Their select is taken from a
 # spare buffer on answered ahead of repair's buffers, so that the AO22 that follows costs no slack.
 set early_answered [gate bufstrong answered [list A $answered] $read_site]
@@ -394,10 +454,43 @@ for {set bit 3} {$bit < 6} {incr bit} {
     }
     rewire $hold B $early_answered
 }
+# Where repair buffered the old D across the spine, the AO22 goes ahead of the buffers, beside
+# the gate that makes the old D, so that the buffers drive the long wire as before; those bits
+# take the answer from an AND2 of their own beside them, fed from the copy of answered nearest
+# to it. The others take it from an AND2 beside the rdata flops.
+set near_bits {}
+set far_bits [dict create]
 for {set bit 0} {$bit < 6} {incr bit} {
     set rdata [register u_ring_node_top.rdata\[$bit\]]
-    set old [pin_net $rdata D]
-    rewire $rdata D [gate ao22 rdata_$bit [list A1 $answer A2 [lindex $fence $bit] B1 $old B2 $old] [location $rdata]]
+    set first [driver [pin_net $rdata D]]
+    if {[string match BUF* [master_of $first]]} {
+        while {[string match BUF* [master_of [driver [pin_net $first A]]]]} {
+            set first [driver [pin_net $first A]]
+        }
+        dict set far_bits $bit $first
+    } else {
+        lappend near_bits $bit
+    }
+}
+set answers {}
+if {[llength $near_bits]} {
+    set answer [gate and2 fence_answer [list A $answered B $read] $read_site]
+    lappend answers $answer
+    foreach bit $near_bits {
+        set rdata [register u_ring_node_top.rdata\[$bit\]]
+        set old [pin_net $rdata D]
+        rewire $rdata D [gate ao22 rdata_$bit [list A1 $answer A2 [lindex $fence $bit] B1 $old B2 $old] [location $rdata]]
+    }
+}
+if {[dict size $far_bits]} {
+    set far_site [centre [lmap first [dict values $far_bits] {driver [pin_net $first A]}]]
+    set answer_far [gate and2 fence_answer_far [list A [tree_near $answered $far_site] B $read] $far_site]
+    lappend answers $answer_far
+    dict for {bit first} $far_bits {
+        set source [pin_net $first A]
+        rewire $first A [gate ao22 rdata_$bit [list A1 $answer_far A2 [lindex $fence $bit] B1 $source B2 $source] \
+            [location [driver $source]]]
+    }
 }
 
 # DISPATCHER
@@ -412,35 +505,30 @@ set force_odd_n {}
 set force_even_n {}
 
 # The FENCE terms of each pair are kept in spare flops of their own beside the choice gates,
-# loaded with the terms of the next FENCE value: a mux between the terms of the written data and
-# those of the present FENCE, selected by the write, as the FENCE flops are. MIRROR then joins
-# each term in one gate at its use, as MIRROR's own value did in the mirroring revision, and
-# these gates and flops stand beside the pair's MIRROR flop. A flop's D holds its term inverted,
-# so its QN is the term.
-#     differ = even != odd,  odd_n = !(even & !odd),  even_n = !(odd & !even)
-#     compared = MIRROR & !differ          force_odd_n = !(MIRROR & even & !odd)
+# loaded with the terms of the written data on a write or a reset and holding their own value
+# otherwise, as the FENCE flops are: an AOI22 of the complement of the next term and the flop's
+# QN, selected by the write. A flop so holds its term, and its QN the term's complement, which
+# MIRROR then joins in one gate at its use, as MIRROR's own value did in the mirroring revision.
+# These gates and flops stand beside the pair's MIRROR flop.
+#     same = even == odd,  to_odd = even & !odd,  to_even = odd & !even
+#     compared = MIRROR & same       force_odd_n = !(MIRROR & to_odd)
 for {set pair 0} {$pair < $pairs} {incr pair} {
     set mirror_register [register u_top_registers.mirror_enable\[$pair\]]
     set mirror_n [pin_net $mirror_register QN]
     set pair_site [lindex $choice_sites $pair]
-    set even [lindex $fence [expr {2 * $pair}]]
-    set odd [lindex $fence [expr {2 * $pair + 1}]]
     set even_data [lindex $fence_d [expr {2 * $pair}]]
     set odd_data [lindex $fence_d [expr {2 * $pair + 1}]]
-    set even_n [gate inv pair${pair}_even_n [list A $even] $dispatcher_site]
     set even_data_n [gate inv pair${pair}_even_data_n [list A $even_data] $dispatcher_site]
-    set odd_n [gate inv pair${pair}_odd_n [list A $odd] $dispatcher_site]
     set odd_data_n [gate inv pair${pair}_odd_data_n [list A $odd_data] $dispatcher_site]
     set held {}
-    foreach {name now data} [list \
-        differ [gate xnor2 pair${pair}_same [list A $even B $odd] $dispatcher_site] \
-               [gate xnor2 pair${pair}_same_data [list A $even_data B $odd_data] $dispatcher_site] \
-        odd_n [gate nor2 pair${pair}_odd [list A $even_n B $odd] $dispatcher_site] \
-              [gate nor2 pair${pair}_odd_data [list A $even_data_n B $odd_data] $dispatcher_site] \
-        even_n [gate nor2 pair${pair}_even [list A $odd_n B $even] $dispatcher_site] \
-               [gate nor2 pair${pair}_even_data [list A $odd_data_n B $even_data] $dispatcher_site]] {
-        set d [gate ao22 pair${pair}_${name}_d [list A1 $load_drive A2 $data B1 $keep_drive B2 $now] $pair_site]
-        dict set held $name [flop clk_flop pair${pair}_$name $d $pair_site]
+    foreach {name data_n} [list \
+        differ [gate xor2 pair${pair}_differ_data [list A $even_data B $odd_data] $dispatcher_site] \
+        odd_n [gate nand2 pair${pair}_odd_data [list A $even_data B $odd_data_n] $dispatcher_site] \
+        even_n [gate nand2 pair${pair}_even_data [list A $odd_data B $even_data_n] $dispatcher_site]] {
+        set flop [take_spare clk_flop [list $pair_site]]
+        set d [gate aoi22 pair${pair}_${name}_d [list A1 $load_drive A2 $data_n B1 $keep_drive] [location $flop]]
+        dict set held $name [flop_at $flop pair${pair}_$name $d]
+        [[driver $d] findITerm B2] connect [dict get $held $name]
     }
     # MIRROR's QN drives the fence's gates through one spare buffer, so that its own loads keep
     # the edge that they had.
@@ -587,7 +675,7 @@ proc repeat {net} {
     lappend ::repeated [list [$net getName] $count [expr {round($length / double($::dbu))}]]
 }
 set repeated {}
-set checked [concat $access_data [list $load_n $answered $selected $read $id $answer] $fence_d $fence]
+set checked [concat $access_data [list $load_n $answered $selected $read $id] $answers $fence_d $fence]
 foreach net [lsort -unique $checked] {
     repeat $net
 }

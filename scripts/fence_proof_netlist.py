@@ -4,16 +4,18 @@ import re
 import sys
 
 # NAMES
-# The patch stage records each spare flop that holds state by its part of the change. A pair's
-# terms hold the value of their D, the rest the complement (their D comes from an AOI22).
+# The patch stage records each spare flop that holds state by its part of the change. Every
+# such flop takes its D from an AOI22 that holds through the flop's QN. A pair's terms hold the
+# RTL register's value (the AOI22 takes the complement of the next term); the rest hold its
+# complement (the AOI22 takes the next value itself).
 NAMES = [
-    (r"held_wdata_([345])", r"u_ring_node_top.g_write.held_wdata[\1]$_DFFE_PP_"),
-    (r"access_wdata_([345])", r"u_ring_node_top.access_wdata[\1]$_DFFE_PP_"),
-    (r"fence_match", r"u_ring_node_top.access_match$_DFFE_PP_"),
-    (r"fence_([0-5])", r"u_top_registers.fence[\1]$_DFFE_PP_"),
-    (r"pair([0-2])_differ", r"u_top_registers.fence_same[\1]$_DFFE_PP_"),
-    (r"pair([0-2])_odd_n", r"u_top_registers.fence_to_odd[\1]$_DFFE_PP_"),
-    (r"pair([0-2])_even_n", r"u_top_registers.fence_to_even[\1]$_DFFE_PP_"),
+    (r"held_wdata_([345])", r"u_ring_node_top.g_write.held_wdata[\1]$_DFFE_PP_", True),
+    (r"access_wdata_([345])", r"u_ring_node_top.access_wdata[\1]$_DFFE_PP_", True),
+    (r"fence_match", r"u_ring_node_top.access_match$_DFFE_PP_", True),
+    (r"fence_([0-5])", r"u_top_registers.fence[\1]$_DFFE_PP_", True),
+    (r"pair([0-2])_differ", r"u_top_registers.fence_same[\1]$_DFFE_PP_", False),
+    (r"pair([0-2])_odd_n", r"u_top_registers.fence_to_odd[\1]$_DFFE_PP_", False),
+    (r"pair([0-2])_even_n", r"u_top_registers.fence_to_even[\1]$_DFFE_PP_", False),
 ]
 INVERTER = "INVx1_ASAP7_75t_R"
 INSTANCE = re.compile(r"^ (\S+) (\S+) \(")
@@ -25,9 +27,9 @@ class Failed(Exception):
 
 
 def rtl_name(part):
-    for pattern, name in NAMES:
+    for pattern, name, inverted in NAMES:
         if re.fullmatch(pattern, part):
-            return re.sub(pattern, name, part)
+            return re.sub(pattern, name, part), inverted
     raise Failed(f"no RTL register for the part {part}")
 
 
@@ -95,14 +97,11 @@ def main():
             d_net = pins["D"].strip()
             q_net = pins["QN"].strip()
             d_driver = drivers.get(d_net, "")
-            if d_driver.startswith("AOI"):
-                invert = True
-            elif d_driver.startswith("AO"):
-                invert = False
-            else:
-                raise Failed(f"{spare} ({part}): D comes from {d_driver or 'nothing'}, not an AO or AOI gate")
+            if not d_driver.startswith("AOI22"):
+                raise Failed(f"{spare} ({part}): D comes from {d_driver or 'nothing'}, not an AOI22")
+            name, invert = rtl_name(part)
             text = "".join(lines[start:end + 1])
-            text = text.replace(f" {spare} (", f" \\{rtl_name(part)} (", 1)
+            text = text.replace(f" {spare} (", f" \\{name} (", 1)
             # An inverter on each side keeps the flop's function and makes it hold the RTL value.
             if invert:
                 d_inner = f"fence_proof_d_{number}"
