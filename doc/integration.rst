@@ -511,36 +511,37 @@ Metal change
 
 The fence logic is mapped onto spare cells that the base already holds.
 The figures below come from a one-off comparison of the final DEF of run
-fence-eco-3 with the mirroring revision's final DEF, and from the route
-stage's list of the nets that it routed again. The comparison is no
-committed check; sign-off's frozen check judges the same layers. The components with their masters, places and orientations,
-the pins, the supply nets and every section but the signal nets are equal
+fence-eco-4 (mapping 4e) with the mirroring revision's final DEF, and from
+the route stage's list of the nets that it routed again. The comparison is
+no committed check; sign-off's frozen check judges the same layers. The
+components with their masters, places and orientations, the pins, the
+regions, groups, blockages, vias, the supply nets and the header are equal
 in the two DEFs. No cell was added, removed, moved or resized, so nothing
 below M1 changed and the base layers are those of the mirroring revision.
 
-The route stage routed again the 268 nets whose pins the patch changed,
-130 of them new. Seven of these are left with a single pin and no wire:
-five outputs of mirroring gates that the fence gates stand in for, and
-two tie-low nets of spare islands whose spares were all taken. The other
-261 nets carry new wires on these layers:
+The route stage routed again the 267 nets whose pins the patch changed,
+122 of them new, and the comparison finds no other net whose pins
+changed. Six of these are left with a single pin and no wire: five
+outputs of mirroring gates that the fence gates stand in for, and the
+tie-low net of a spare island whose spares were all taken. The other 261
+nets carry new routing on these layers:
 
-=====  ===============  =====  ==============
-Layer  Nets with wires  Via    Nets with vias
-=====  ===============  =====  ==============
-M2     261              VIA12  261
-M3     258              VIA23  258
-M4     178              VIA34  178
-M5     124              VIA45  124
-M6     73               VIA56  73
-M7     46               VIA67  46
-=====  ===============  =====  ==============
+=====  =========  =====  ==============
+Layer  Nets       Via    Nets with vias
+=====  =========  =====  ==============
+M2     261        VIA12  261
+M3     259        VIA23  259
+M4     171        VIA34  171
+M5     109        VIA45  109
+M6     65         VIA56  65
+M7     29         VIA67  29
+=====  =========  =====  ==============
 
 No wire was drawn on M1, M8 or M9, and M1 gains only the lower enclosures
-of the VIA12 cuts on cell pins. Every new M6 wire lies in the spine,
-outside the reserved M6 bands. The router also moved short pieces of six
-other nets beside the new wires, with wires on M2 to M7 and vias from
-VIA12 to VIA67. Their pins are unchanged, and they are not in the route
-stage's list.
+of the VIA12 cuts on cell pins. The router also moved pieces of six other
+nets beside the new wires, with routing on M2 to M7 and vias from VIA12 to
+VIA67. Their pins are unchanged, and they are not in the route stage's
+list.
 
 The fence revision has no sign-off run of its own yet and is in no
 release.

@@ -1091,12 +1091,18 @@ forcing puts into the credit loop take their spares first, each the nearest SLVT
 gate it stands for: a NAND2 in place of a choice's last inverter, an AO22 in place of a last
 AND2, and an OR2 after a choice whose last gate is neither. The old gate keeps its inputs and
 drives nothing. MIRROR's QN reaches the fence's gates through one spare buffer, and a select that
-repair had buffered is taken ahead of its buffers. On the third plan of spare cells, with SLVT
-gates in the dispatcher's fence, the credit loop keeps +12.1 ps against +32.9 ps in the
-mirroring revision, and the layout meets timing with +5.5 ps (run fence-eco-3). On the first two
-plans, whose spares in the fence were RVT, the one forcing gate in the loop cost about 55 ps and
-the best mapping missed by 35.7 ps (runs fence-eco-1 and fence-eco-2). All trials are recorded in
-``runs/fence_eco.rst``.
+repair had buffered is taken ahead of its buffers. Every spare flop holds its own value through
+an AOI22 of its QN, as the RTL's registers do, so the finished netlist's next state equals the
+RTL's register by register. The ring node's widened write path stands in the islands by the top
+ring node, where the only spare flops on ring_clk are, each flop with its gate beside it; its
+selects arrive through one spare buffer each, and the packet bits from the ring entry's own
+inverters through a spare buffer halfway, so no flop output drives a long wire. Where repair
+buffered rdata's old D across the spine, the read answer enters ahead of those buffers. On the
+third plan of spare cells, with SLVT gates in the dispatcher's fence, the credit loop keeps
++12.4 ps against +32.9 ps in the mirroring revision, and the layout meets timing with +4.9 ps
+and no slew miss (run fence-eco-4, mapping 4e). On the first two plans, whose spares in the
+fence were RVT, the one forcing gate in the loop cost about 55 ps and the best mapping missed by
+35.7 ps (runs fence-eco-1 and fence-eco-2). All trials are recorded in ``runs/fence_eco.rst``.
 
 Tests
 -----

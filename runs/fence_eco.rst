@@ -3,10 +3,12 @@ Spare cells and the fence in metal alone
 
 The fence revision is made on the mirroring revision's routed database in metal alone, from
 spare cells that the base holds. Runs spares-1, spares-2 and spares-3 put three plans of spare
-cells into the base, and runs fence-eco-1 to fence-eco-3 mapped the fence logic onto them with
+cells into the base, and runs fence-eco-1 to fence-eco-4 mapped the fence logic onto them with
 ``make fence-layout``. Every trial changed wires and vias only. On the first two plans none met
 timing; the best, trial 2l, missed by 35.7 ps at SS. On the third plan, whose gates inside the
-dispatcher's fence are SLVT, trial 3h meets timing with +5.5 ps and is the committed mapping.
+dispatcher's fence are SLVT, trial 3h met timing with +5.5 ps but broke the slew limit and could
+not be proved equal to the fence RTL. Trial 4e, on the same plan, meets timing, slew and the
+proof, and is the committed mapping.
 
 Spare cells in the base
 -----------------------
@@ -147,7 +149,8 @@ Trial  Mapping                                                                  
 Trial 3h
 --------
 
-Trial 3h is the committed mapping. ``make fence-layout`` and ``make fence-timing`` give:
+Trial 3h was the committed mapping until run fence-eco-4. ``make fence-layout`` and ``make
+fence-timing`` gave:
 
 - worst setup +5.5 ps at SS (the credit loop, into u_dispatcher.u_skid.ready), worst hold
   +6.6 ps at FF in func and shift mode;
@@ -194,11 +197,85 @@ registers, 13 of them with an inverter on each side, since they hold a complemen
 register then had its partner, but 33 compare points still rested on the 44 unused spare flops,
 and the search ended at its budget, with and without the reset named.
 
-What is left
-------------
+Trials on the fourth mapping
+----------------------------
 
-- The slew of the fence's long wires from the ring entry, which needs more spare buffers beside
-  the top ring node, or a mapping that takes the packet bits nearer their flops.
-- The proof of the finished netlist against the fence RTL.
-- A whole sign-off run of the fence revision, and whole runs of the base and mirroring revisions
-  on spares-3, whose slack, electrical and frozen checks alone were run (signoff-8).
+Run fence-eco-4 kept trial 3h's credit loop gates and changed the two parts that failed its
+checks. The slew misses came from two kinds of long wire, both driven by weak cells: the packet
+bits' QN pins of u_ring_entry.packet_data[5:3] (x = 80 um) drove spare inverters in island 22
+(x = 219 um), and the new held flops, which can only be the ring_clk spares in islands 15 to 17,
+sent their D and QN across to AOI22s in islands 12, 13 and 22. The proof failed because the
+three pair-term flops of each pair were loaded, while no write came, with the terms of the
+present FENCE, not with their own value as the RTL's registers are, so their next state equalled
+the RTL's only under an invariant that the proof had to find. The write path's selects and the
+load paths into it have 142 ps and more of slack, so moving that logic costs no timing.
+
+=====  =======================================================================  ==========
+Trial  Mapping                                                                  Worst SS
+=====  =======================================================================  ==========
+4a     each new held flop and access flop with its AOI22 beside it in islands   +0.1 ps
+       15 to 17 (six spare clk flops stand there too); the ring and core
+       selects through one spare buffer each beside their drivers; each
+       packet bit from the ring entry's own inverter through a spare buffer
+       halfway. One slew miss left, 398 ps: the select buffers took island
+       13's BUFx4s, and a repeater chain across the spine lost its first
+       step
+4b     the select and packet buffers take a BUFx2, OR2x2 or AND2x2 first, and  +4.4 ps
+       a BUFx4 only where it lies 30 um nearer; no slew miss
+4c     each pair term's flop holds its own value through an AOI22 of its QN,   -0.7 ps
+       loaded with the complement of the next term (XOR2, NAND2), as the
+       FENCE flops are; the rdata[2] path, through an AO22 50 um from its
+       flop, misses
+4d     the rdata AO22 of bits 0 to 2 ahead of the BUFx2 that repair put        -110.5 ps
+       across the spine, beside the mux that makes the old D; the answer's
+       AND2 stays by the rdata flops, so the read select crosses the spine
+       twice
+4e     those three bits take the answer from an AND2 of their own beside the   +4.9 ps
+       muxes, fed from the nearest copy in answered's buffer tree
+=====  =======================================================================  ==========
+
+Trial 4e
+--------
+
+Trial 4e is the committed mapping (commit ed8d1cb). ``make fence-layout`` and ``make fence-timing``
+give:
+
+- worst setup +4.9 ps at SS (the read path into u_ring_node_top.rdata[0]), worst hold +6.6 ps at
+  FF in func and shift mode, and no slew, capacitance or fanout miss in the flow's report;
+- the credit loop's slack into the free counters: +32.9 ps in the mirroring revision and +12.4 ps
+  in the fence revision;
+- 0 cells added, removed, resized or moved, and 0 router markers;
+- 144 spare cells used: 28 BUFx4, 4 BUFx2, 15 NAND2, 8 NOR2, 10 AND2, 12 OR2, 12 INV, 8 AO22,
+  22 AOI22, 3 XOR2, 19 scan flops on clk and 3 on ring_clk.
+
+Checks on trial 4e
+------------------
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+Scan shift, four-state          pass, every chain with the used spare flops (16,384 shifts)
+Own layout checks               pass (top 47,843 cells against 48,200), self-tests fail as
+                                they must
+Flat timing                     pass: func setup +4.9 ps at SS, hold +8.9 ps at FF
+Proof against the fence RTL     EQUIVALENT in 21 s, with the base engine's job and the
+                                spare flops named as the RTL's registers
+Grant traces, fence RTL         pass, four runs of about 231,300 checks; the broken model
+                                and the broken RTL fail
+Sign-off, partial (signoff-9)   slack pass (setup +24.8 ps, hold +7.4 ps), electrical pass
+                                (19 of 19), frozen 6 of 6, 0 cells added, removed, moved
+                                and resized, 273 nets routed again
+==============================  ==========================================================
+
+The own checks are those of ``make fence-own-checks``, run on this layout in the working
+checkout. Run signoff-9 is a partial run with ``--record`` of every check that gives a recorded
+figure but drc (``runs/signoff.rst``).
+
+Earlier trials on the slew misses
+---------------------------------
+
+Before run fence-eco-4, three trials on trial 3h put repeaters on the packet and held nets, gave
+the write data's nets the buffers first and took the load select through a buffer. The buffers
+near the top ring node then ran short, the misses moved to other nets, and the last trial missed
+setup by 65.4 ps. They kept the write path's gates where 3h had put them, away from the only
+ring_clk spare flops; trial 4a moved the gates to the flops instead.

@@ -613,3 +613,23 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`handoff`
+   * - fence-eco-4
+     - wmr_engine, fence
+     - trials 4a to 4e on spares-3; the committed mapping 4e (commit ed8d1cb) builds the ring node's write path beside its spare flops and holds the pair terms through their own QN; 144 spare cells, no cell changed, no slew miss, credit loop +12.4; proof against the fence RTL EQUIVALENT
+     - +4.9 (4e)
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+   * - signoff-9
+     - base, mirroring, fence
+     - partial runs with --record of every check that gives a recorded figure but drc, at ed8d1cb's layouts (spares-3, fence 4e): lock, placement, routing, power, slack, clocks, electrical, constrained, exceptions, sdc, corners, parasitics, frozen, goals, and for the fence bench and size; all pass but goals, which needs the bench's figures in the same run; figures written to runs/signoff.csv; not signed off
+     - +33.4 base, +34.0 ECO, +24.8 fence
+     - 0
+     - +7.4, +7.2, +7.4
+     - 0
+     - not run
+     - n/a
+     - :doc:`signoff`

@@ -332,3 +332,30 @@ Flat timing, func at SS / FF           +25.3 / +3.5 ps     +25.4 / +6.3 ps
 Every own check in the same call passed on both revisions: scan shift on all chains with the spare
 flops in them, the four-state runs, the layout checks and flat timing, the equivalence of the
 finished netlists with the RTL (exit 0), the grant traces and the floorplan check.
+
+Records of the three revisions on spares-3 and fence mapping 4e (signoff-9)
+------------------------------------------------------------------------------
+
+Before the release run, the record in ``runs/signoff.csv`` was renewed for the layouts of commit
+ed8d1cb, in the working checkout's build folder. Each revision had partial runs with
+``--record``: ``--only lock,placement,routing,power,slack,clocks,electrical,constrained,
+exceptions,sdc,corners,parasitics,frozen,goals``, and for the fence revision, whose rows were new,
+also ``--only lock,design,bench,size`` and ``--only lock,bench,frozen,goals``. A partial record
+run writes only the figures of the checks that it ran, so the bench and synthesis rows of the
+base and mirroring revisions stay those of signoff-7, whose RTL is the same. Every check run
+passed but goals, which needs figures from checks left out of the same run. drc and the other
+checks were not run; the release run below runs them all. The runs are not sign-off verdicts.
+
+=====================================  ==================  ==================  ==================
+Figure (signoff-9)                     Base                Mirroring           Fence
+=====================================  ==================  ==================  ==================
+Setup slack at SS                      +33.4 ps            +34.0 ps            +24.8 ps
+Hold slack at FF                       +7.4 ps             +7.2 ps             +7.4 ps
+Workload power                         595.84 mW           595.89 mW           595.90 mW
+Electrical                             19 of 19            19 of 19            19 of 19
+Frozen                                 n/a                 6 of 6              6 of 6
+ECO cells added or moved, removed      n/a                 154, 3 (0 resized)  0, 0 (0 moved, 0
+                                                                               resized)
+Nets routed again                      n/a                 n/a                 273
+Wire length                            477,527 um          481,127 um          486,708 um
+=====================================  ==================  ==================  ==================
