@@ -71,6 +71,15 @@ Self-test: the base's func SDC at SS with the result stream's output budget move
     self-test: failed as expected,   r_tdata[0] setup: +114.688 ps against +104.688 ps
     self-test of the corners: failed as expected
 
+Fence revision on mapping 4e (handoff-4)
+----------------------------------------
+
+After the fence layout changed to mapping 4e, ``make handoff handoff-check`` ran again in the
+working checkout's build folder at commit c53276e (not a clean clone) and passed all 36 cases:
+the tile, base and mirroring levels as before, and the fence level within 0.001 ps in every
+mode and corner, with 26,195 end points in func mode and a worst setup of +4.913 ps at SS in
+both sessions. Every mode's three files differ only in the reference pins and reset bounds.
+
 Not checked
 -----------
 

@@ -633,3 +633,13 @@ cell area, without taps and macros.
      - not run
      - n/a
      - :doc:`signoff`
+   * - handoff-4
+     - all four sets
+     - make handoff and make handoff-check at c53276e's files in the working build, fence mapping 4e: 36 cases passed, fence level within 0.001 ps; not a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff`
