@@ -35,6 +35,7 @@ model_lane() {
     run_step eco_composition make eco-composition RUN_CPUS=4-7 THREADS=4
     run_step fence_tests make fence-tests RUN_CPUS=4-7 THREADS=4
     run_step fence_grant_trace make fence-grant-trace RUN_CPUS=4-7 THREADS=4
+    run_step fence_mutant_tests make fence-mutant-tests RUN_CPUS=4-7 THREADS=4
 }
 
 # LAYOUT LANE

@@ -172,3 +172,31 @@ fence-grant-trace: $(FENCE_HARNESS) $(FENCE_BROKEN_HARNESS) fence-model-check
 	! $(PINNED) $(FENCE_BROKEN_HARNESS) --seed 1 --mirror 7 --fence $(FENCE_PATTERNS) > $(FENCE_GRANT_DIR)/broken_rtl.log 2>&1
 	grep -m1 "dispatcher (" $(FENCE_GRANT_DIR)/broken_rtl.log
 	tail -1 $(FENCE_GRANT_DIR)/broken_rtl.log
+
+# MUTANT SURVIVORS
+# The sign-off mutant check of the fence revision runs the base's engine bench on the fence
+# copy, which never writes FENCE, so three of its mutants survive there. Each is made again as a
+# text edit of the copy (eco/fence/make_mutants.py), and each named directed run must pass on the
+# revision and fail on the mutant with a failed case or check. Survivor 106 is the base's 105.
+FENCE_MUTANT_DIR = $(FENCE_TEST_DIR)/mutants
+FENCE_MUTANT_RUNS = 6:fence_both:23 12:fence_register:31 96:fence_rule_table:21
+
+.PHONY: fence-mutant-tests
+
+fence-mutant-tests: $(FENCE_SRC)/patched.stamp
+	@python3 eco/fence/make_mutants.py $(FENCE_SRC) $(FENCE_MUTANT_DIR)
+	@passed=0; failed=0; \
+	for run in $(FENCE_MUTANT_RUNS); do \
+	  mutant=$${run%%:*}; test=$${run#*:}; seed=$${test#*:}; test=$${test%:*}; \
+	  log=$(FENCE_MUTANT_DIR)/$$test.log; mutant_log=$(FENCE_MUTANT_DIR)/$$mutant/$$test.log; \
+	  $(call gate_simulation,$(FENCE_TEST_RTL) $(FENCE_TEST_BENCH),wmr_fence_tb,,test=$$test seed=$$seed,$$log); \
+	  if [ $$? -eq 0 ] && tail -1 $$log | grep -q "^BENCH PASS"; then revision=PASS; else revision=FAIL; fi; \
+	  $(call gate_simulation,$(subst $(FENCE_SRC)/rtl/,$(FENCE_MUTANT_DIR)/$$mutant/rtl/,$(FENCE_TEST_RTL)) $(FENCE_TEST_BENCH),wmr_fence_tb,,test=$$test seed=$$seed,$$mutant_log); \
+	  if [ $$? -eq 0 ] && tail -1 $$mutant_log | grep -q "^BENCH PASS"; then verdict=PASS; else verdict=FAIL; fi; \
+	  if [ $$revision = PASS ] && [ $$verdict = FAIL ] && grep -v "^BENCH" $$mutant_log | grep -q "FAIL$$"; then \
+	    outcome=PASS; passed=$$((passed + 1)); else outcome=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "mutant $$mutant, $$test: $$revision on the revision, $$verdict on the mutant, $$outcome (log in $$mutant_log)"; \
+	  grep -v "^BENCH" $$mutant_log | grep -m1 "FAIL$$" | sed 's/^/  /'; \
+	done; \
+	echo "fence-mutant-tests: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
