@@ -465,3 +465,44 @@ Open points
   amount-2 term. The other pairs of amount and level in taken_at_least are not each aimed at.
 - Mutant 96 sits in one lane of one pair's term. We did not list which other lanes and pairs
   of the same term the existing cases reach.
+
+Fence revision (fence-mutants-1)
+--------------------------------
+
+The sign-off mutant check of the fence revision (``signoff run signoff/wmr_engine_fence.toml
+--only lock,design,bench,coverage,mutants``, in the working checkout at commit 662ac0a's
+files) passed both draws, with four survivors:
+
+=====  ========  ===========================================================================
+No.    Draw      Change
+=====  ========  ===========================================================================
+6      all       wmr_dispatcher.sv line 114: ``free[2*pair] < free[2*pair+1]`` stuck at 0 in
+                 odd_ahead; the netlist's cell compares free[2] with free[3], pair 1
+12     all       wmr_top_registers.sv line 80: bit 4 of FENCE's next value stuck at 0
+96     control   wmr_dispatcher.sv line 119: addressed[1] stuck at 0 in
+                 ``addressed[2*pair][lane] & odd_ahead[pair]``, pair 0, lane 1
+106    control   wmr_context.sv line 96, the base's 105
+=====  ========  ===========================================================================
+
+The check runs the base's engine bench on the fence copy, and that bench never writes FENCE or
+MIRROR. ``make fence-mutant-tests`` (``eco/fence/make_mutants.py``) makes 6, 12 and 96 again as
+text edits of the fence copy, limited to the pair, lane or bit that the mutated netlist names
+(pair 1 for 6, read from the free counter bits that its cell compares), and runs one directed
+run of the fence bench on each:
+
+===========  ================  ===========================================================
+Mutant       Run               First failed case or check on the mutant
+===========  ================  ===========================================================
+6            fence_both        every tile fenced: MIRROR 111, FENCE 111111, expected lanes
+                               0,3,3,0 accepted
+12           fence_register    FENCE register: 11 patterns written and read back
+96           fence_rule_table  example 3: MIRROR 001, FENCE 000001, expected lanes 1,1,1,-
+                               held
+===========  ================  ===========================================================
+
+Each run passes on the revision and fails on its mutant: ``fence-mutant-tests: 3 passed, 0
+failed``, in 18 s. Its first form named fence_override for mutant 12, which passed on the mutant
+(fence_override splits no pair whose even tile is tile 4), and the target failed, as it must.
+CI runs it in the model lane. Mutant 106 is the base's 105, proved by ``make mutant-proofs``.
+As for the mirroring revision, the mutants were applied to the RTL by our reading of the mutated
+netlist, and the sign-off check itself still lists 6, 12 and 96, since its bench is the base's.
