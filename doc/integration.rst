@@ -543,13 +543,26 @@ nets beside the new wires, with routing on M2 to M7 and vias from VIA12 to
 VIA67. Their pins are unchanged, and they are not in the route stage's
 list.
 
-The fence revision has no sign-off run of its own yet and is in no
-release.
+The fence revision is part of release 1.1 but is not signed off: its
+release runs pass every check but the sign-off command's equivalence
+check, which stays open (see Status).
 
 Status
 ======
 
-Both revisions and the tile are signed off in release 1.0, built from
+Release 1.1 (commit e4a902e) holds the tile and three revisions of the
+engine. One ``make signoff`` with release runs in a clean clone at that
+commit signed off the tile, the base and the mirroring revision on the
+spare-cell base, with every own check passing on all three revisions
+(run release-4). The fence revision passed every check there but the
+sign-off command's equivalence check, which stays open: the command
+pairs registers by name, and none of the spare flops that hold the
+fence's registers with the synthesised netlist's. The project's own
+proof of the finished netlist against the fence RTL stands in (``make
+fence-layout-equivalence``, EQUIVALENT). Its hand-off set was built and
+checked in run handoff-4.
+
+Earlier, both revisions and the tile were signed off in release 1.0, built from
 commit 941d8c1. One ``make signoff`` with release runs passed in full in
 a clean clone at that commit (run signoff-6). Release 1.0.1 (commit
 67e0df9) has the same layouts, rebuilt equal in run handoff-2, so those

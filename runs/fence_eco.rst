@@ -220,17 +220,17 @@ Trial  Mapping                                                                  
        halfway. One slew miss left, 398 ps: the select buffers took island
        13's BUFx4s, and a repeater chain across the spine lost its first
        step
-4b     the select and packet buffers take a BUFx2, OR2x2 or AND2x2 first, and  +4.4 ps
+4b     the select and packet buffers take a BUFx2, OR2x2 or AND2x2 first, and   +4.4 ps
        a BUFx4 only where it lies 30 um nearer; no slew miss
-4c     each pair term's flop holds its own value through an AOI22 of its QN,   -0.7 ps
+4c     each pair term's flop holds its own value through an AOI22 of its QN,    -0.7 ps
        loaded with the complement of the next term (XOR2, NAND2), as the
        FENCE flops are; the rdata[2] path, through an AO22 50 um from its
        flop, misses
-4d     the rdata AO22 of bits 0 to 2 ahead of the BUFx2 that repair put        -110.5 ps
+4d     the rdata AO22 of bits 0 to 2 ahead of the BUFx2 that repair put         -110.5 ps
        across the spine, beside the mux that makes the old D; the answer's
        AND2 stays by the rdata flops, so the read select crosses the spine
        twice
-4e     those three bits take the answer from an AND2 of their own beside the   +4.9 ps
+4e     those three bits take the answer from an AND2 of their own beside the    +4.9 ps
        muxes, fed from the nearest copy in answered's buffer tree
 =====  =======================================================================  ==========
 
@@ -246,7 +246,13 @@ give:
   in the fence revision;
 - 0 cells added, removed, resized or moved, and 0 router markers;
 - 144 spare cells used: 28 BUFx4, 4 BUFx2, 15 NAND2, 8 NOR2, 10 AND2, 12 OR2, 12 INV, 8 AO22,
-  22 AOI22, 3 XOR2, 19 scan flops on clk and 3 on ring_clk.
+  22 AOI22, 3 XOR2, 19 scan flops on clk and 3 on ring_clk;
+- 80 of them in the dispatcher's twelve islands, which keep 256 of their 336 spare cells free:
+  11 scan flops, 26 NAND2, 33 NOR2, 6 AND2, 3 OR2, 24 AOI21, 24 OAI21, 11 AOI22, 12 OAI22,
+  9 XOR2, 12 XNOR2, 22 AO22, 25 INV, 12 BUFx2, 14 BUFx4 and 12 hold delay cells. This count
+  takes the spare cells of islands spare_00 to spare_11 from the finished DEF and the used ones
+  from the patch stage's record (``reports/fence_patch.txt``), on the layout rebuilt from commit
+  e4a902e in the working checkout, which uses the same 144 spares.
 
 Checks on trial 4e
 ------------------

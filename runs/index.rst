@@ -643,3 +643,53 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`handoff`
+   * - fence-mutants-1
+     - fence revision
+     - sign-off --only lock,design,bench,coverage,mutants: pass, survivors 6, 12, 96 and 106; make fence-mutant-tests kills 6, 12 and 96 (3 passed, 0 failed), 106 is the base's 105
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants`
+   * - release-3
+     - tile, base, mirroring, fence
+     - one make signoff SIGNOFF_FLAGS=--release in a clean clone at 662ac0a, from nothing, 2 h 43 min: SIGNOFF PASS wmr_tile (29), wmr_engine (30), wmr_engine-eco (31); wmr_engine-fence FAIL on crossings, rtl and equiv (28 passed, drc and record pass); every own check passed
+     - +34.1 tile, +33.4 base, +34.0 ECO, +24.8 fence
+     - 0
+     - +9.3, +7.4, +7.2, +7.4
+     - 0
+     - 0 (deck, 432 of 2,160 windows)
+     - n/a
+     - :doc:`signoff`
+   * - fence-logic-2
+     - fence revision
+     - sign-off --only lock,crossings,equiv,rtl after the crossing entry and the moved registers were listed: crossings 12 of 12, rtl pass (93 points on random runs), equiv fail, then open with a tool: row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff`
+   * - equiv-retry-1
+     - fence revision
+     - sign-off 1.6d --only lock,equiv on the fence layout rebuilt from e4a902e: open as before, 63 s; 22 registers on each side without a partner (the spare flops and the fence's RTL registers), 93 of 12,593 next states differ, all of them unmatched registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff`
+   * - release-4
+     - tile, base, mirroring, fence
+     - one make signoff SIGNOFF_FLAGS=--release in a clean clone at e4a902e, from nothing, 3 h 0 min: SIGNOFF PASS wmr_tile (29), wmr_engine (30), wmr_engine-eco (31); wmr_engine-fence FAIL on equiv alone (30 passed), its pending item not accepted in a release run; every own check passed
+     - +34.1 tile, +33.4 base, +34.0 ECO, +24.8 fence
+     - 0
+     - +9.3, +7.4, +7.2, +7.4
+     - 0
+     - 0 (deck, 432 of 2,160 windows)
+     - n/a
+     - :doc:`signoff`

@@ -359,3 +359,121 @@ ECO cells added or moved, removed      n/a                 154, 3 (0 resized)  0
 Nets routed again                      n/a                 n/a                 273
 Wire length                            477,527 um          481,127 um          486,708 um
 =====================================  ==================  ==================  ==================
+
+Release run of release 1.1 (release-3)
+--------------------------------------
+
+One ``make signoff RUN_CPUS=0-14 THREADS=7 SIGNOFF_CORES=14 SIGNOFF_PAIR_CORES=7
+SIGNOFF_FLAGS=--release`` ran in a clean clone at commit 662ac0a, with a new build folder. It
+built the tile and the three engine revisions from nothing, ran the tile's release run, the base
+and mirroring revisions' side by side, the fence revision's when the base's had ended, and every
+own check on the three revisions while the fence revision's run went on. It started at 16:10 and
+ended after 2 h 43 min with status 1, because the fence revision failed::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4205 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wmr_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 259 s
+    PASS  drc          3 of 3 items passed, 4303 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wmr_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    FAIL  crossings    9 of 11 items passed, 334 s
+    FAIL  equiv        5 of 6 items passed, 797 s
+    FAIL  rtl          5 of 6 items passed, 1187 s
+    PASS  drc          3 of 3 items passed, 4036 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL wmr_engine-fence (not signed off): 28 passed; failed: equiv, rtl, crossings; not applicable: antenna, rebuilt, faults
+
+Every own check passed in the same call: scan shift and four-state on every revision, the own
+layout checks, flat timing (base +29.3 ps setup at SS and +9.0 ps hold at FF, mirroring +27.9 and
++8.9 ps, fence +4.9 and +8.9 ps), the equivalence tool's proofs of the tile's, the base's, the
+mirroring revision's and the fence revision's finished netlists against their RTL (each
+EQUIVALENT), the grant traces of all three revisions with every broken reference failing, the
+floorplan check, and the credit loop at +117.6 ps in the base, +32.9 ps in the mirroring
+revision and +12.4 ps in the fence revision (loop credit min slack +11.9 ps at FF). The deck
+ran on 432 of the engine's 2,160 windows, and markers in the rules that stock blocks break too
+were not judged, as in every earlier run.
+
+The fence revision's three failures:
+
+- crossings: the three held write data flops on ring_clk that the metal change uses
+  (``spare_16_flop_1``, ``spare_17_flop_0``, ``spare_17_flop_1``) feed the spare flops on clk that hold access_wdata
+  bits 5:3, and the configuration had no entry for them. They now have a qualified entry, as the
+  ring node's own held data has, and the check passes 12 of 12 (partial run fence-logic-2).
+- rtl and equiv: neither pairs the 22 spare flops that hold the fence's registers with the RTL's
+  or the synthesised netlist's registers, and both fail the 93 registers that these feed (the
+  credit counters, the skid buffer, route_held, accepted and rdata). The spare flops keep their
+  island names, since a change in metal alone renames no cell, and 13 of them hold the
+  complement of their register. With the 22 RTL registers listed under ``[[retimed]]``, rtl
+  passes with 93 of 39,120 compare points on its random runs; equiv does not take such points,
+  so it stays open in ``signoff/pending`` with a reason that starts with 'tool:'. The
+  equivalence tool's proof of the finished netlist against the fence RTL, with each spare flop
+  named after its register from the patch stage's record, stands in (``make
+  fence-layout-equivalence``, EQUIVALENT in this call too).
+
+The whole call was then made again at commit e4a902e (release-4, below).
+
+The fence revision's equivalence check tried again (equiv-retry-1)
+------------------------------------------------------------------
+
+With the sign-off command at version 1.6d, ``signoff run signoff/wmr_engine_fence.toml -j 4
+--only lock,equiv`` ran on the fence layout rebuilt from commit e4a902e in the working checkout.
+It ended as before, open on its 'tool:' row, after 63 s::
+
+    OPEN  equiv        5 of 6 items passed, 63 s
+            fail registers: 93 of 12593 registers' next states differ from the synthesised netlist
+            note: 22 registers of the synthesised netlist have no partner: u_ring_node_top.access_match, ...
+            note: 22 registers of the final netlist have no partner: spare_02_flop_0, spare_02_flop_1, ...
+
+Each of the 93 points in its list of unproved points reads ``unmatched registers``: the
+registers that the fence's registers feed, whose next state the check does not compare once an
+input register has no partner. The check pairs registers by name, and has no setting that maps
+one name to another or a register to a complement.
+
+Release run of release 1.1 (release-4)
+--------------------------------------
+
+One ``make signoff RUN_CPUS=0-14 THREADS=7 SIGNOFF_CORES=14 SIGNOFF_PAIR_CORES=7
+SIGNOFF_FLAGS=--release`` ran in a clean clone at commit e4a902e, with a new build folder, in the
+same way as release-3. It started at 19:50 and ended after 3 h 0 min at 22:50 with make's status 2, because the
+fence revision's run failed::
+
+    PASS  drc          3 of 3 items passed, 730 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4623 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wmr_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 4735 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wmr_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       6 of 6 items passed, 275 s
+    PASS  crossings    12 of 12 items passed, 421 s
+    FAIL  equiv        5 of 6 items passed, 901 s
+            fail registers: 93 of 12593 registers' next states differ from the synthesised netlist: u_dispatcher.accepted, u_dispatcher.free[0], ... and 88 more [open: tool: ...]
+    PASS  rtl          7 of 7 items passed, 1317 s
+    PASS  drc          3 of 3 items passed, 4537 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL wmr_engine-fence (not signed off): 30 passed; failed: equiv; not applicable: antenna, rebuilt, faults
+
+In a release run an item on the pending list still fails, so the open equivalence item makes the
+fence revision's verdict FAIL. The recorded figures of all four runs equal those of release-3,
+and each record check passed against ``runs/signoff.csv``: setup and hold at sign-off +34.1 and
++9.3 ps in the tile, +33.4 and +7.4 ps in the base, +34.0 and +7.2 ps in the mirroring revision
+and +24.8 and +7.4 ps in the fence revision; workload power 595.8, 595.9 and 595.9 mW; the fence
+revision adds, removes, moves and resizes no cell, and 273 nets are routed again.
+
+Every own check passed in the same call, as in release-3: scan shift and four-state on every
+revision, the own layout checks with their self-tests failing as they must (top 47,692 cells in
+the base and 47,843 in both revisions), flat timing (base +29.3 ps setup at SS and +9.0 ps hold
+at FF, mirroring +27.9 and +8.9 ps, fence +4.9 and +8.9 ps), the equivalence tool's proofs of
+the tile's, the base's, the mirroring revision's and the fence revision's finished netlists
+against their RTL (each EQUIVALENT; for the fence revision with its 22 spare flops named after
+their registers, 13 of them inverted), the grant traces of all three revisions (the fence RTL
+in four runs of about 231,300 checks each, 0 mismatching cycles) with the broken model and the
+broken RTL failing, the floorplan check, and the credit loop at +117.6 ps in the base, +32.9 ps
+in the mirroring revision and +12.4 ps in the fence revision (loop credit min slack +11.9 ps at
+FF).
