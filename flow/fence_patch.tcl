@@ -186,14 +186,16 @@ proc gate {kind name pins site} {
     return $net
 }
 
-# $(flop KIND NAME D SITE): a spare scan flop whose D takes the net. Its QN stays on its scan
-# chain and is the register's value, since D is built inverted.
+# $(flop KIND NAME D SITE): a spare scan flop whose D takes the net, and whose QN it returns.
+# Every flop of the change holds its RTL register's own value, so QN is the complement: each D is
+# an AOI22 of the complement of the next value, and each reader takes QN through a gate of the
+# opposite sense, or through an inverter outside the credit loop.
 proc flop {kind name d site} {
     set inst [take_spare $kind [list $site]]
     release [$inst findITerm D]
     [$inst findITerm D] connect $d
     set qn [pin_net $inst QN]
-    lappend ::fence_registers [list $name [$inst getName]]
+    lappend ::fence_registers [list $name [$inst getName] value]
     return $qn
 }
 
@@ -277,9 +279,10 @@ for {set pair 0} {$pair < 3} {incr pair} {
 # the islands by the top ring node, so each new held flop takes the one of those nearest the
 # write path, and its access flop the nearest one on clk; each flop's mux gate stands beside it,
 # so that no flop's output or D crosses between islands. The four selects reach these gates
-# through one spare buffer each, placed beside the node's own selects, and each packet bit is
-# taken from the inverter that the ring entry already has on its flop's QN, through a spare
-# buffer about halfway, so that no register output drives the long wire itself.
+# through one spare buffer each, placed beside the node's own selects. Each packet bit is taken
+# in complement from its ring entry flop's QN, through a spare buffer about halfway, so that the
+# held flop's AOI22 loads the true value; the access flop's AOI22 takes the held flop's QN, and
+# an inverter beside the access flop gives the value to the fence register's write side.
 
 lassign [enable_mux [register u_ring_node_top.g_write.held_wdata\[0\]]] ring_hold ring_load
 lassign [enable_mux [register u_ring_node_top.access_wdata\[0\]]] core_hold core_load
@@ -322,7 +325,7 @@ proc buffer {name net site} {
 proc flop_at {inst name d} {
     release [$inst findITerm D]
     [$inst findITerm D] connect $d
-    lappend ::fence_registers [list $name [$inst getName]]
+    lappend ::fence_registers [list $name [$inst getName] value]
     return [pin_net $inst QN]
 }
 
@@ -335,22 +338,19 @@ set core_hold_far [buffer core_hold_far $core_hold $core_site]
 for {set bit 3} {$bit < 6} {incr bit} {
     set held_flop [take_spare ring_flop [list $write_site]]
     set held_site [location $held_flop]
-    set packet_value [true_value [register u_ring_entry.packet_data\[$bit\]]]
-    if {$packet_value eq ""} {
-        error "fence_patch: packet_data\[$bit\] has no inverter on its QN"
-    }
-    lassign [location [driver $packet_value]] px py
-    set packet_bit [buffer packet_$bit $packet_value \
+    set packet_value_n [pin_net [register u_ring_entry.packet_data\[$bit\]] QN]
+    lassign [location [driver $packet_value_n]] px py
+    set packet_bit_n [buffer packet_$bit $packet_value_n \
         [list [expr {($px + [lindex $held_site 0]) / 2}] [expr {($py + [lindex $held_site 1]) / 2}]]]
-    set held_d [gate aoi22 held_wdata_${bit}_d [list A1 $ring_load_far A2 $packet_bit B1 $ring_hold_far] $held_site]
-    set held [flop_at $held_flop held_wdata_$bit $held_d]
-    [[driver $held_d] findITerm B2] connect $held
+    set held_d [gate aoi22 held_wdata_${bit}_d [list A1 $ring_load_far A2 $packet_bit_n B1 $ring_hold_far] $held_site]
+    set held_n [flop_at $held_flop held_wdata_$bit $held_d]
+    [[driver $held_d] findITerm B2] connect $held_n
     set access_flop [take_spare clk_flop [list $held_site]]
     set access_site [location $access_flop]
-    set access_d [gate aoi22 access_wdata_${bit}_d [list A1 $core_load_far A2 $held B1 $core_hold_far] $access_site]
-    set access [flop_at $access_flop access_wdata_$bit $access_d]
-    [[driver $access_d] findITerm B2] connect $access
-    lappend access_data $access
+    set access_d [gate aoi22 access_wdata_${bit}_d [list A1 $core_load_far A2 $held_n B1 $core_hold_far] $access_site]
+    set access_n [flop_at $access_flop access_wdata_$bit $access_d]
+    [[driver $access_d] findITerm B2] connect $access_n
+    lappend access_data [gate inv access_wdata_$bit [list A $access_n] $access_site]
 }
 
 # FENCE REGISTER
@@ -403,38 +403,43 @@ set low_2 [gate nand2 address_low_2 [list A $a6 B $a7] $address_site]
 set low [gate nor2 address_low [list A $low_0 B $low_1] $address_site]
 set partial_n [gate nand2 address_partial [list A $low B $ones] $address_site]
 set held_match [gate nor2 held_match [list A $partial_n B $low_2] $address_site]
-set match_d [gate aoi22 fence_match_d [list A1 $core_load A2 $held_match B1 $core_hold] $address_site]
-set selected [flop clk_flop fence_match $match_d $address_site]
-[[driver $match_d] findITerm B2] connect $selected
+set held_match_n [gate inv held_match_n [list A $held_match] $address_site]
+set match_d [gate aoi22 fence_match_d [list A1 $core_load A2 $held_match_n B1 $core_hold] $address_site]
+set selected_n [flop clk_flop fence_match $match_d $address_site]
+[[driver $match_d] findITerm B2] connect $selected_n
+set selected [gate inv fence_selected [list A $selected_n] $address_site]
 set access_write [gate nor2 access_write [list A $valid_n B $write_n] $address_site]
 set load_n [gate nand2 fence_load_n [list A $access_write B $selected] $address_site]
 
 # The register stands in the dispatcher's fence, where it steers the lanes, and the write
 # reaches it across the spine as seven nets: the write data and the write enable. The reset is
 # folded in beside the flops, from west_rst_n's tree there: the register loads on a write or a
-# reset, and takes zero on a reset, so each bit is one AOI22 at its flop, which holds the
-# inverted next value.
+# reset, and takes zero on a reset, so each bit is one AOI22 at its flop of the complement of
+# the next value, a NAND2 of the write data and the released reset. The read path takes the
+# flop's QN.
 set reset [reset_near $dispatcher_site]
 set released [gate inv fence_released [list A $reset] $dispatcher_site]
 set load_any [gate nand2 fence_load_any [list A $load_n B $released] $dispatcher_site]
 set keep [gate inv fence_keep [list A $load_any] $dispatcher_site]
 set load_drive [gate bufstrong fence_load_drive [list A $load_any] $dispatcher_site]
 set keep_drive [gate bufstrong fence_keep_drive [list A $keep] $dispatcher_site]
-set fence_d {}
-set fence {}
+set fence_d_n {}
+set fence_n {}
 for {set bit 0} {$bit < 6} {incr bit} {
-    set data [gate and2 fence_${bit}_data [list A [lindex $access_data $bit] B $released] $dispatcher_site]
-    set d [gate aoi22 fence_${bit}_d [list A1 $load_drive A2 $data B1 $keep_drive] $dispatcher_site]
-    set value [flop clk_flop fence_$bit $d $dispatcher_site]
-    [[driver $d] findITerm B2] connect $value
-    lappend fence $value
-    lappend fence_d $data
+    set data_n [gate nand2 fence_${bit}_data_n [list A [lindex $access_data $bit] B $released] $dispatcher_site]
+    set d [gate aoi22 fence_${bit}_d [list A1 $load_drive A2 $data_n B1 $keep_drive] $dispatcher_site]
+    set value_n [flop clk_flop fence_$bit $d $dispatcher_site]
+    [[driver $d] findITerm B2] connect $value_n
+    lappend fence_n $value_n
+    lappend fence_d_n $data_n
 }
 
 # READ PATH
 # rdata takes the answer while answered is high. A read of FENCE adds its bits to bits 0 to 5 of
-# what rdata would take, which are zero for that address: D becomes D | answered & FENCE, one
-# AO22 with the old D on both of its B pins.
+# what rdata would take, which are zero for that address: D becomes D | answered & read & FENCE,
+# one AO22 with the old D on both of its B pins. Its A2 is read & FENCE, a NOR2 of the read
+# select's complement and the FENCE flop's QN beside the AO22, so that the late answered passes
+# through the AO22 alone.
 set rdata_hold [driver [pin_net [register u_ring_node_top.rdata\[3\]] D]]
 if {![string match NOR2* [master_of $rdata_hold]] || [pin_net $rdata_hold A] ne [pin_net [register u_ring_node_top.rdata\[3\]] QN]} {
     error "fence_patch: rdata\[3\] is not held by a NOR2 of its QN and answered"
@@ -442,8 +447,8 @@ if {![string match NOR2* [master_of $rdata_hold]] || [pin_net $rdata_hold A] ne 
 # The select is taken ahead of the buffers that repair put on it.
 set answered [unbuffered [pin_net $rdata_hold B]]
 set id [true_value [register u_top_registers.id_selected]]
-set selected_n [gate inv fence_selected_n [list A $selected] $address_site]
 set read [gate nor2 fence_read [list A $selected_n B $id] $address_site]
+set read_n [gate inv fence_read_n [list A $read] $address_site]
 # Bits 3 to 5 are held by a NOR2 of their QN and answered alone. Their select is taken from a
 # spare buffer on answered ahead of repair's buffers, so that the AO22 that follows costs no slack.
 set early_answered [gate bufstrong answered [list A $answered] $read_site]
@@ -455,11 +460,10 @@ for {set bit 3} {$bit < 6} {incr bit} {
     rewire $hold B $early_answered
 }
 # Where repair buffered the old D across the spine, the AO22 goes ahead of the buffers, beside
-# the gate that makes the old D, so that the buffers drive the long wire as before; those bits
-# take the answer from an AND2 of their own beside them, fed from the copy of answered nearest
-# to it. The others take it from an AND2 beside the rdata flops.
-set near_bits {}
-set far_bits [dict create]
+# the gate that makes the old D, so that the buffers drive the long wire as before, and takes
+# answered from the copy in its buffer tree nearest to it. The others take the early copy
+# beside the rdata flops.
+set answers {}
 for {set bit 0} {$bit < 6} {incr bit} {
     set rdata [register u_ring_node_top.rdata\[$bit\]]
     set first [driver [pin_net $rdata D]]
@@ -467,30 +471,21 @@ for {set bit 0} {$bit < 6} {incr bit} {
         while {[string match BUF* [master_of [driver [pin_net $first A]]]]} {
             set first [driver [pin_net $first A]]
         }
-        dict set far_bits $bit $first
-    } else {
-        lappend near_bits $bit
-    }
-}
-set answers {}
-if {[llength $near_bits]} {
-    set answer [gate and2 fence_answer [list A $answered B $read] $read_site]
-    lappend answers $answer
-    foreach bit $near_bits {
-        set rdata [register u_ring_node_top.rdata\[$bit\]]
-        set old [pin_net $rdata D]
-        rewire $rdata D [gate ao22 rdata_$bit [list A1 $answer A2 [lindex $fence $bit] B1 $old B2 $old] [location $rdata]]
-    }
-}
-if {[dict size $far_bits]} {
-    set far_site [centre [lmap first [dict values $far_bits] {driver [pin_net $first A]}]]
-    set answer_far [gate and2 fence_answer_far [list A [tree_near $answered $far_site] B $read] $far_site]
-    lappend answers $answer_far
-    dict for {bit first} $far_bits {
         set source [pin_net $first A]
-        rewire $first A [gate ao22 rdata_$bit [list A1 $answer_far A2 [lindex $fence $bit] B1 $source B2 $source] \
-            [location [driver $source]]]
+        set site [location [driver $source]]
+        set answer [tree_near $answered $site]
+        set load $first
+        set pin A
+    } else {
+        set source [pin_net $rdata D]
+        set site [location $rdata]
+        set answer $early_answered
+        set load $rdata
+        set pin D
     }
+    set shown [gate nor2 fence_${bit}_read [list A $read_n B [lindex $fence_n $bit]] $site]
+    lappend answers $shown
+    rewire $load $pin [gate ao22 rdata_$bit [list A1 $answer A2 $shown B1 $source B2 $source] $site]
 }
 
 # DISPATCHER
@@ -516,13 +511,13 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     set mirror_register [register u_top_registers.mirror_enable\[$pair\]]
     set mirror_n [pin_net $mirror_register QN]
     set pair_site [lindex $choice_sites $pair]
-    set even_data [lindex $fence_d [expr {2 * $pair}]]
-    set odd_data [lindex $fence_d [expr {2 * $pair + 1}]]
-    set even_data_n [gate inv pair${pair}_even_data_n [list A $even_data] $dispatcher_site]
-    set odd_data_n [gate inv pair${pair}_odd_data_n [list A $odd_data] $dispatcher_site]
+    set even_data_n [lindex $fence_d_n [expr {2 * $pair}]]
+    set odd_data_n [lindex $fence_d_n [expr {2 * $pair + 1}]]
+    set even_data [gate inv pair${pair}_even_value [list A $even_data_n] $dispatcher_site]
+    set odd_data [gate inv pair${pair}_odd_value [list A $odd_data_n] $dispatcher_site]
     set held {}
     foreach {name data_n} [list \
-        differ [gate xor2 pair${pair}_differ_data [list A $even_data B $odd_data] $dispatcher_site] \
+        differ [gate xor2 pair${pair}_differ_data [list A $even_data_n B $odd_data_n] $dispatcher_site] \
         odd_n [gate nand2 pair${pair}_odd_data [list A $even_data B $odd_data_n] $dispatcher_site] \
         even_n [gate nand2 pair${pair}_even_data [list A $odd_data B $even_data_n] $dispatcher_site]] {
         set flop [take_spare clk_flop [list $pair_site]]
@@ -675,7 +670,7 @@ proc repeat {net} {
     lappend ::repeated [list [$net getName] $count [expr {round($length / double($::dbu))}]]
 }
 set repeated {}
-set checked [concat $access_data [list $load_n $answered $selected $read $id] $answers $fence_d $fence]
+set checked [concat $access_data [list $load_n $answered $selected $selected_n $read $read_n $id] $answers $fence_d_n $fence_n]
 foreach net [lsort -unique $checked] {
     repeat $net
 }

@@ -4,19 +4,19 @@ import re
 import sys
 
 # NAMES
-# The patch stage records each spare flop that holds state by its part of the change. Every
-# such flop takes its D from an AOI22 that holds through the flop's QN. A pair's terms hold the
-# RTL register's value (the AOI22 takes the complement of the next term); the rest hold its
-# complement (the AOI22 takes the next value itself).
+# The patch stage records each spare flop that holds state by its part of the change, and
+# whether the flop holds the RTL register's value or its complement. Every such flop takes its D
+# from an AOI22 that holds through the flop's QN.
 NAMES = [
-    (r"held_wdata_([345])", r"u_ring_node_top.g_write.held_wdata[\1]$_DFFE_PP_", True),
-    (r"access_wdata_([345])", r"u_ring_node_top.access_wdata[\1]$_DFFE_PP_", True),
-    (r"fence_match", r"u_ring_node_top.access_match$_DFFE_PP_", True),
-    (r"fence_([0-5])", r"u_top_registers.fence[\1]$_DFFE_PP_", True),
-    (r"pair([0-2])_differ", r"u_top_registers.fence_same[\1]$_DFFE_PP_", False),
-    (r"pair([0-2])_odd_n", r"u_top_registers.fence_to_odd[\1]$_DFFE_PP_", False),
-    (r"pair([0-2])_even_n", r"u_top_registers.fence_to_even[\1]$_DFFE_PP_", False),
+    (r"held_wdata_([345])", r"u_ring_node_top.g_write.held_wdata[\1]$_DFFE_PP_"),
+    (r"access_wdata_([345])", r"u_ring_node_top.access_wdata[\1]$_DFFE_PP_"),
+    (r"fence_match", r"u_ring_node_top.access_match$_DFFE_PP_"),
+    (r"fence_([0-5])", r"u_top_registers.fence[\1]$_DFFE_PP_"),
+    (r"pair([0-2])_differ", r"u_top_registers.fence_same[\1]$_DFFE_PP_"),
+    (r"pair([0-2])_odd_n", r"u_top_registers.fence_to_odd[\1]$_DFFE_PP_"),
+    (r"pair([0-2])_even_n", r"u_top_registers.fence_to_even[\1]$_DFFE_PP_"),
 ]
+POLARITIES = {"value": False, "complement": True}
 INVERTER = "INVx1_ASAP7_75t_R"
 INSTANCE = re.compile(r"^ (\S+) (\S+) \(")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -27,9 +27,9 @@ class Failed(Exception):
 
 
 def rtl_name(part):
-    for pattern, name, inverted in NAMES:
+    for pattern, name in NAMES:
         if re.fullmatch(pattern, part):
-            return re.sub(pattern, name, part), inverted
+            return re.sub(pattern, name, part)
     raise Failed(f"no RTL register for the part {part}")
 
 
@@ -39,9 +39,9 @@ def read_records(path):
         for line in report:
             words = line.split()
             if words and words[0] == "register":
-                if len(words) != 3:
+                if len(words) != 4 or words[3] not in POLARITIES:
                     raise Failed(f"{path}: unreadable line: {line.strip()}")
-                records.append((words[1], words[2]))
+                records.append((words[1], words[2], POLARITIES[words[3]]))
     if not records:
         raise Failed(f"{path}: no register is recorded")
     return records
@@ -88,7 +88,7 @@ def main():
         added = []
         wires = []
         inverted = 0
-        for number, (part, spare) in enumerate(records):
+        for number, (part, spare, invert) in enumerate(records):
             if spare not in instances:
                 raise Failed(f"{spare} ({part}) is not in {arguments.netlist}")
             start, end, master, pins = instances[spare]
@@ -99,7 +99,7 @@ def main():
             d_driver = drivers.get(d_net, "")
             if not d_driver.startswith("AOI22"):
                 raise Failed(f"{spare} ({part}): D comes from {d_driver or 'nothing'}, not an AOI22")
-            name, invert = rtl_name(part)
+            name = rtl_name(part)
             text = "".join(lines[start:end + 1])
             text = text.replace(f" {spare} (", f" \\{name} (", 1)
             # An inverter on each side keeps the flop's function and makes it hold the RTL value.

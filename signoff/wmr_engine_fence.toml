@@ -47,25 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The metal change holds the fence's 22 registers in spare scan flops of the base, named after
-# their islands (the RTL's names are given as the RTL and as its synthesis write them), 13 of them holding the complement of the RTL register (their D comes from an
-# AOI22 that holds through QN). The sign-off command pairs none of them with the RTL's registers,
-# so these are listed as moved, and what they feed rests on its random runs. The project's proof
-# of the finished netlist against the fence RTL, with each spare flop named after its RTL
-# register as the patch stage records it (make fence-layout-equivalence), compares them in full.
-[[retimed]]
-registers = [
-    "u_top_registers.fence[*]", "fence_same[*]", "fence_to_even[*]", "fence_to_odd[*]",
-    "top_access_match", "top_access_wdata[3]", "top_access_wdata[4]", "top_access_wdata[5]",
-    "u_ring_node_top.g_write.held_wdata[3]", "u_ring_node_top.g_write.held_wdata[4]",
-    "u_ring_node_top.g_write.held_wdata[5]",
-    "u_top_registers.fence_same[*]", "u_top_registers.fence_to_even[*]",
-    "u_top_registers.fence_to_odd[*]", "u_ring_node_top.access_match",
-    "u_ring_node_top.access_wdata[3]", "u_ring_node_top.access_wdata[4]",
-    "u_ring_node_top.access_wdata[5]"
-]
-reason = "the metal change holds these registers in spare flops of the base, 13 of them in complement, which the command does not pair by name; the project's own proof pairs them by the patch stage's record"
-
 [[allow]]
 what = "unread_input"
 names = [
