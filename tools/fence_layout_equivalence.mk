@@ -26,8 +26,8 @@ $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/ref.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/re
 
 # FINISHED NETLIST
 # The spare flops that hold the fence's state take the names of the fence RTL's registers, as
-# the patch stage recorded them, and those that hold a complement get an inverter on each side,
-# so that eqcheck pairs every register by name and polarity.
+# the patch stage recorded them, and any that the record says holds a complement gets an inverter
+# on each side, so that eqcheck pairs every register by name and polarity.
 FENCE_PATCH_RECORD = $(FENCE_LAYOUT_DIR)/reports/fence_patch.txt
 
 $(FENCE_LAYOUT_EQUIVALENCE_DIR)/netlist.stamp: $(FENCE_LAYOUT_DIR)/final.odb FORCE
@@ -44,7 +44,7 @@ $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/
 # The renaming must stop on a record whose spare flop is not in the netlist.
 .PHONY: fence-proof-netlist-selftest
 fence-proof-netlist-selftest: $(FENCE_LAYOUT_EQUIVALENCE_DIR)/inputs/final.v
-	@sed 's/^register fence_0 .*/register fence_0 spare_99_flop_9/' $(FENCE_PATCH_RECORD) > $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.txt
+	@sed 's/^register fence_0 [^ ]* /register fence_0 spare_99_flop_9 /' $(FENCE_PATCH_RECORD) > $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.txt
 	@! python3 scripts/fence_proof_netlist.py $(FENCE_LAYOUT_EQUIVALENCE_DIR)/written.v \
 	  --records $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.txt --out $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad.v \
 	  > $(FENCE_LAYOUT_EQUIVALENCE_DIR)/bad_record.log 2>&1 || { echo "self-test: a missing spare flop was accepted"; exit 1; }
