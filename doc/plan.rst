@@ -548,12 +548,13 @@ all). The chains are stitched by location after the first global
 placement, so scan_out is zero in the RTL. Each chain ends on a flop that
 reset clears, so that scan_out is known once reset has been applied.
 
-The routed netlists (runs tile-4 and engine-3) hold these chains:
+The routed netlists (runs tile-9 and engine-3) hold these chains; the
+tile's include its 52 spare flops, 13 a chain:
 
 =========================  ===============  ===============================
 Chains                     Clock            Flops
 =========================  ===============  ===============================
-0 to 3 in each tile        clk              2,473, 2,474, 2,473 and 2,474
+0 to 3 in each tile        clk              2,486, 2,487, 2,486 and 2,487
 24 and 25 (top)            clk              5,992 each
 26 (top)                   ring_clk         560
 =========================  ===============  ===============================
@@ -726,6 +727,85 @@ gates and their tie nets are marked do-not-touch, so that no repair
 sizes, buffers or removes them. A spare is named after its island and
 kind (spare_07_xor2_0), its tie cells after the island (spare_07_tie_0),
 and their nets spare_07_low_0.
+
+Spare cells in the tile
+-----------------------
+
+All six tiles share one layout, so a late change inside a tile is made
+once, in metal alone, with cells that the tile already holds. The tile
+flow's spares stage, after global placement and before the clock tree,
+places 26 islands with the same mix an island as the top's:
+
+===========================  =====================  =========  =======
+Kind                         Cell                   An island  In all
+===========================  =====================  =========  =======
+Scan flop on clk             SDFHx1                 2          52
+Two-input NAND and NOR       NAND2x1, NOR2x1        3 each     156
+Two-input AND and OR         AND2x2, OR2x2          1 each     52
+AOI21 and OAI21              AOI21x1, OAI21x1       2 each     104
+AOI22 and OAI22              AOI22x1, OAI22x1       2 and 1    78
+XOR and XNOR                 XOR2x1, XNOR2x1        1 each     52
+Multiplexer                  AO22x1                 2          52
+Inverter                     INVx1                  3          78
+Buffers                      BUFx2, BUFx4           1 and 2    78
+Hold delay                   HB3xp67                1          26
+Tie low                      TIELOx1                6          156
+===========================  =====================  =========  =======
+
+The 728 spare cells are 1.5% of the tile's other 49,775 placed cells (taps
+and macros left out), and with their 156 tie cells they take 96.3 um²,
+0.33% of the core. The mix follows what a change inside a tile touches:
+a bank's step control or an arbiter's request condition needs a few
+two-input gates, AOI and OAI terms for enables, an XOR for a compare and
+an AO22 for a select; a new register is a scan flop with an AO22 holding
+it through its own output, and a hold delay cell pads its input; and a
+signal that must cross the hub needs a strong buffer.
+
+The islands are placed by this rule. Each unit's islands go to the least
+crowded spots of a search area beside it, so that they displace as few of
+the unit's own cells as possible when they are legalised. Crowding is the
+share of a 6 x 6 um window's free area (outside the macros and their
+halos) that the globally placed cells fill, plus 0.5% for each micrometre
+from the unit's own place, and islands stand at least 14 um apart. The
+search areas are:
+
+- for each bank, two islands in its channel between the word and count
+  macros, where the step pipeline's X, M, P and A registers and its
+  popcount stand, or up to 6 um beyond either end of the channel;
+- four by the hub's eight bank arbiters and grant registers, in a band 3
+  to 15 um outside the box of their registers, so that none lands inside
+  the arbitration loop's placement or in the crossbars that leave it;
+- two by the context array, within 20 um of its registers' mean place;
+- two by the tile's ring node (the register port) and two by the loader's
+  write path, within 12 um of their registers' mean place.
+
+The channels are empty after global placement, so every bank island
+stands inside its channel. The arbiters' box is surrounded by the hub's
+logic on three sides, so their four islands stand at its free north-west
+corner, between the hub and the north banks (run tile-spares-3).
+
+In the sixteen bank islands and the four arbiter islands every gate and
+buffer is SLVT, the threshold that a bank's or an arbiter's loop takes;
+elsewhere they are RVT, and the flops and hold delay cells are RVT
+everywhere. That adds 460 SLVT cells, and the tile's SLVT share is 6.7%
+of its cells, against the cap of 32%. The spare flops take clk at the
+tile's clock pin, ahead of every clock gate, and scan_en, so they are
+sinks of the clock tree that is then built; the scan stitch threads them
+into the tile's four chains by place like every other flop. Inputs are
+tied low through the island's tie cells, 12 inputs a tie cell, outputs
+are left open, spare gates and tie nets are marked do-not-touch, and the
+names follow the top's (spare_07_xor2_0, spare_07_tie_0, spare_07_low_0).
+
+.. image:: pictures/tile_spares.png
+   :width: 70%
+   :alt: The placed tile with its 26 spare-cell islands highlighted, two in each bank's channel
+
+The tile keeps its outline (172.80 um a side): the floorplan sizes it
+from the synthesized netlist before the spares exist. On the finished
+tile of run tile-9, cells, taps and macros fill 57.42% of the core with
+the spares and their tie cells, and 57.09% without them, against the
+floorplan's target of 56%. Release 1.1's tile, without spares, filled
+56.88%.
 
 Clock plan
 ----------

@@ -1,8 +1,8 @@
 source flow/common.tcl
 read_layout_views
 read_def $::env(FLOW_PICTURE_DEF)
-# The spine alone, with the spare cells and their tie cells highlighted over the other cells. The
-# highlight needs the GUI, which runs off screen.
+# The area given (the engine's spine, or the whole tile), with the spare cells and their tie cells
+# highlighted over the other cells. The highlight needs the GUI, which runs off screen.
 set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Instances/Physical/*} {
     lappend options -display_option [list $control false]

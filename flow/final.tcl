@@ -25,6 +25,37 @@ report_clock_skew -digits 1
 report_corners final
 report_design_area
 
+# UTILIZATION WITH AND WITHOUT THE SPARE CELLS
+# Cells, taps and macros over the core area, fill left out, as the floorplan's target counts
+# them. Spare cells and their tie cells are named spare_*.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin]) / ($dbu * $dbu)}]
+set used_area 0.0
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    set used_area [expr {$used_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    }
+}
+set report [open [report_file utilization.txt] w]
+puts $report [format "core_area_um2 %.1f" $core_area]
+puts $report [format "used_area_um2 %.1f" $used_area]
+puts $report [format "spare_area_um2 %.1f" $spare_area]
+puts $report "spare_cells $spare_cells"
+puts $report [format "utilization_with_spares %.2f" [expr {100.0 * $used_area / $core_area}]]
+puts $report [format "utilization_without_spares %.2f" [expr {100.0 * ($used_area - $spare_area) / $core_area}]]
+close $report
+puts [format "utilization: %.2f%% with the %d spare and tie cells (%.1f um2), %.2f%% without, against a target of 56%%" \
+    [expr {100.0 * $used_area / $core_area}] $spare_cells $spare_area [expr {100.0 * ($used_area - $spare_area) / $core_area}]]
+
 # LANDING GATES
 # A landing fails on any router marker or negative slack in the finished tile.
 set report [open [report_file final_drc.rpt]]

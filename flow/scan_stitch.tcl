@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-open_stage global_place
+open_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -54,7 +54,8 @@ $(eval $(call layout_stage,floorplan,$(TILE_DIR)/synth.v,$(TILE_DIR)/floorplan.o
 $(eval $(call layout_stage,grid,$(TILE_DIR)/floorplan.odb,$(TILE_DIR)/grid.odb))
 $(eval $(call layout_stage,scan_swap,$(TILE_DIR)/grid.odb,$(TILE_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,global_place,$(TILE_DIR)/scan_swap.odb,$(TILE_DIR)/global_place.odb))
-$(eval $(call layout_stage,scan_stitch,$(TILE_DIR)/global_place.odb,$(TILE_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,spares,$(TILE_DIR)/global_place.odb,$(TILE_DIR)/spares.odb))
+$(eval $(call layout_stage,scan_stitch,$(TILE_DIR)/spares.odb,$(TILE_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(TILE_DIR)/scan_stitch.odb,$(TILE_DIR)/placed.odb))
 $(eval $(call layout_stage,congestion,$(TILE_DIR)/placed.odb,$(TILE_DIR)/reports/congestion.rpt))
 
@@ -90,6 +91,15 @@ $(TILE_DIR)/placed.png: $(TILE_DIR)/picture.stamp
 	@echo "picture of the placed tile, log in $(TILE_DIR)/picture.log"
 	@env $(TILE_ENV) FLOW_PICTURE_DEF=$(TILE_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -no_splash -exit flow/picture.tcl > $(TILE_DIR)/picture.log 2>&1
+
+# SPARE CELLS PICTURE
+# The placed tile with its spare cells highlighted. The highlight needs OpenROAD's GUI, which runs
+# off screen.
+$(TILE_DIR)/spares.png: $(TILE_DIR)/placed.odb flow/engine_spares_picture.tcl
+	@echo "picture of the tile's spare cells, log in $(TILE_DIR)/spares_picture.log"
+	@env $(TILE_ENV) FLOW_PICTURE_DEF=$(TILE_DIR)/placed.def FLOW_PICTURE=$@ FLOW_PICTURE_AREA="0 0 172.8 172.8" \
+	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -gui -no_splash flow/engine_spares_picture.tcl > $(TILE_DIR)/spares_picture.log 2>&1
+	@test -s $@
 
 # TARGETS
 tile-synth: $(TILE_DIR)/synth.v
@@ -157,3 +167,26 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp
 
 .PHONY: tile-gds
 tile-gds: $(TILE_DIR)/final.gds
+
+# WORST PATHS AND THE ARBITRATION LOOP
+# Setup at SS and hold at FF on the finished tile, one corner a session, with the worst slack
+# into the registers that end the arbitration loop's paths: the context requests, the arbiters'
+# pointers and the grant registers. TILE_TIMING_FROM may name another finished tile's folder,
+# to compare a release with this one.
+TILE_TIMING_FROM ?= $(TILE_DIR)
+TILE_TIMING_DIR ?= $(TILE_DIR)/timing
+TILE_ARBITRATION_LOOP = requests *u_context.request* pointers *u_arbiter.upper* grants *u_hub.grant_*
+
+# $(call tile_worst_paths,CORNER,REPORT)
+define tile_worst_paths
+	@env $(TILE_CLOCKED_ENV) FLOW_STAGE_DIR=$(TILE_TIMING_FROM) SIGNOFF_MODE=func SDC_CORNER= WORST_CORNER=$(1) \
+	  WORST_REPORT=$(2) WORST_LOOPS="$(TILE_ARBITRATION_LOOP)" \
+	  $(call place_and_route,scripts/worst_paths.tcl,$(2:.txt=.log))
+	@awk '/ group /{group = $$0; shown = 0} /\((MET|VIOLATED)\)$$/ && !shown {print "$(notdir $(2:.txt=)), " group ": " $$(NF-1) " " $$NF; shown = 1} /^loop/' $(2)
+endef
+
+.PHONY: tile-timing
+tile-timing: $(TILE_DIR)/final.odb
+	@mkdir -p $(TILE_TIMING_DIR)
+	$(call tile_worst_paths,slow,$(TILE_TIMING_DIR)/setup_slow.txt)
+	$(call tile_worst_paths,fast,$(TILE_TIMING_DIR)/hold_fast.txt)
