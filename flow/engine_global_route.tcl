@@ -16,9 +16,11 @@ global_route -start_incremental
 repair_design_with_test_ports -slew_margin 15
 repair_timing -setup -setup_margin 5
 
-# Hold moved by up to 5 ps from these routes to the routed wires (engine-6 trial, scan and credit
-# hops), so the margin here is 8 ps.
-repair_timing -hold -hold_margin 8 -hold_missed_only
+# Hold moved by up to 5 ps from these routes to the routed wires in the engine-6 trial (scan and
+# credit hops), and by up to 10 ps on the tile views with spare cells (engine-9 trial: a scan hop
+# into g_queue[5] from +7.7 ps or more to -2.0 ps at SS, and the ld_tvalid input to -0.3 ps at
+# FF), so the margin here is 12 ps.
+repair_timing -hold -hold_margin 12 -hold_missed_only
 join_fences
 detailed_placement
 global_route -end_incremental

@@ -33,7 +33,8 @@ set inputs_per_tie 12
 
 # ISLAND SITES
 # Islands stand along the spine in both halves, with twelve inside the dispatcher's fence, and
-# three beside each of the top registers and the top ring node. The ring node's islands have
+# three beside each of the top registers, the top ring node and the ring node's read data
+# registers (rdata), which stand apart from the rest of the node. The ring node's islands have
 # two flops on ring_clk and two more on clk, since its write path crosses between the two.
 
 lassign [spine_bounds] spine_low spine_high
@@ -79,7 +80,7 @@ foreach column {0.2 0.5 0.8} {
             [expr {$spine_low + $row * $spine_height}]]
     }
 }
-foreach {unit prefix clock} {registers u_top_registers. clk ring u_ring_node_top. ring_clk} {
+foreach {unit prefix clock} {registers u_top_registers. clk ring u_ring_node_top. ring_clk rdata u_ring_node_top.rdata clk} {
     lassign [unit_centre $block $prefix] x y
     foreach offset {-8 0 8} {
         set island_y [expr {$y + ($offset == 0 ? 6 : -6)}]
