@@ -279,7 +279,9 @@ for {set pair 0} {$pair < 3} {incr pair} {
 # the islands by the top ring node, so each new held flop takes the one of those nearest the
 # write path, and its access flop the nearest one on clk; each flop's mux gate stands beside it,
 # so that no flop's output or D crosses between islands. The four selects reach these gates
-# through one spare buffer each, placed beside the node's own selects. Each packet bit is taken
+# through one spare BUFx4 each, placed beside the node's own selects, since the islands may
+# stand 20 um and more from them (a weaker spare there broke the slew limit on the tile views
+# with spare cells, fence trial 5b). Each packet bit is taken
 # in complement from its ring entry flop's QN, through a spare buffer about halfway, so that the
 # held flop's AOI22 loads the true value; the access flop's AOI22 takes the held flop's QN, and
 # an inverter beside the access flop gives the value to the fence register's write side.
@@ -331,10 +333,10 @@ proc flop_at {inst name d} {
 
 set ring_site [location [driver $ring_load]]
 set core_site [location [driver $core_load]]
-set ring_load_far [buffer ring_load_far $ring_load $ring_site]
-set ring_hold_far [buffer ring_hold_far $ring_hold $ring_site]
-set core_load_far [buffer core_load_far $core_load $core_site]
-set core_hold_far [buffer core_hold_far $core_hold $core_site]
+set ring_load_far [gate bufstrong ring_load_far [list A $ring_load] $ring_site]
+set ring_hold_far [gate bufstrong ring_hold_far [list A $ring_hold] $ring_site]
+set core_load_far [gate bufstrong core_load_far [list A $core_load] $core_site]
+set core_hold_far [gate bufstrong core_hold_far [list A $core_hold] $core_site]
 for {set bit 3} {$bit < 6} {incr bit} {
     set held_flop [take_spare ring_flop [list $write_site]]
     set held_site [location $held_flop]
@@ -436,56 +438,59 @@ for {set bit 0} {$bit < 6} {incr bit} {
 
 # READ PATH
 # rdata takes the answer while answered is high. A read of FENCE adds its bits to bits 0 to 5 of
-# what rdata would take, which are zero for that address: D becomes D | answered & read & FENCE,
-# one AO22 with the old D on both of its B pins. Its A2 is read & FENCE, a NOR2 of the read
-# select's complement and the FENCE flop's QN beside the AO22, so that the late answered passes
-# through the AO22 alone.
+# what rdata would take, which are zero for that address: D becomes D | answered & read & FENCE.
 set rdata_hold [driver [pin_net [register u_ring_node_top.rdata\[3\]] D]]
 if {![string match NOR2* [master_of $rdata_hold]] || [pin_net $rdata_hold A] ne [pin_net [register u_ring_node_top.rdata\[3\]] QN]} {
     error "fence_patch: rdata\[3\] is not held by a NOR2 of its QN and answered"
 }
 # The select is taken ahead of the buffers that repair put on it.
 set answered [unbuffered [pin_net $rdata_hold B]]
-set id [true_value [register u_top_registers.id_selected]]
-set read [gate nor2 fence_read [list A $selected_n B $id] $address_site]
-set read_n [gate inv fence_read_n [list A $read] $address_site]
-# Bits 3 to 5 are held by a NOR2 of their QN and answered alone. Their select is taken from a
-# spare buffer on answered ahead of repair's buffers, so that the AO22 that follows costs no slack.
-set early_answered [gate bufstrong answered [list A $answered] $read_site]
-for {set bit 3} {$bit < 6} {incr bit} {
-    set hold [driver [pin_net [register u_ring_node_top.rdata\[$bit\]] D]]
-    if {![string match NOR2* [master_of $hold]] || [unbuffered [pin_net $hold B]] ne $answered} {
-        error "fence_patch: rdata\[$bit\] is not held by a NOR2 of its QN and answered"
-    }
-    rewire $hold B $early_answered
-}
-# Where repair buffered the old D across the spine, the AO22 goes ahead of the buffers, beside
-# the gate that makes the old D, so that the buffers drive the long wire as before, and takes
-# answered from the copy in its buffer tree nearest to it. The others take the early copy
-# beside the rdata flops.
+# A read of FENCE is the match while id_selected is low. The read select's complement,
+# !(match & !id_selected), is one NAND2 of the match and id_selected's QN, beside that flop.
+set id_register [register u_top_registers.id_selected]
+set read_n [gate nand2 fence_read_n [list A $selected B [pin_net $id_register QN]] [location $id_register]]
+# Every bit's new logic stands beside its rdata flop, in the base's three islands by the read
+# data registers, and takes answered from a spare BUFx4 of its own beside the root of answered's
+# buffer tree (Xf), which the repeaters below carry across the spine. The fence so adds one pin
+# to the base's tree and no load to the copies that the base's own rdata paths use: loading the
+# new gates onto those copies slowed the base's paths by 44 ps, and gates in islands 40 um and
+# more from the flops cost up to 178 ps (fence trials 5e to 5g, on the tile views with spare
+# cells, before the base had islands by the rdata flops).
+# - A bit whose old D comes through repair's buffers across the spine takes an AO22 after
+#   them: D = old | Xf & read & FENCE, with read & FENCE a NOR2 of the read select's
+#   complement and the FENCE flop's QN.
+# - A bit that rdata holds through a NOR2 of its QN and a copy X of answered takes
+#   X ? read & FENCE : rdata in one spare OAI22 in that NOR2's place, which then drives nothing:
+#       D = !((X | QN) & (!(Xf & read) | FENCE_QN))
+#   so the late X passes one gate, as it passed the NOR2 before. One NAND2 of Xf and read
+#   serves these bits.
+set rdata_site [centre [lmap bit {0 1 2 3 4 5} {register u_ring_node_top.rdata\[$bit\]}]]
+set answer_copy [gate bufstrong answered_copy [list A $answered] [location [driver $answered]]]
 set answers {}
+set answer_read_n ""
 for {set bit 0} {$bit < 6} {incr bit} {
     set rdata [register u_ring_node_top.rdata\[$bit\]]
-    set first [driver [pin_net $rdata D]]
+    set old [pin_net $rdata D]
+    set first [driver $old]
+    set site [location $rdata]
     if {[string match BUF* [master_of $first]]} {
-        while {[string match BUF* [master_of [driver [pin_net $first A]]]]} {
-            set first [driver [pin_net $first A]]
-        }
-        set source [pin_net $first A]
-        set site [location [driver $source]]
-        set answer [tree_near $answered $site]
-        set load $first
-        set pin A
-    } else {
-        set source [pin_net $rdata D]
-        set site [location $rdata]
-        set answer $early_answered
-        set load $rdata
-        set pin D
+        set shown [gate nor2 fence_${bit}_read [list A $read_n B [lindex $fence_n $bit]] $site]
+        lappend answers $shown
+        rewire $rdata D [gate ao22 rdata_$bit [list A1 $answer_copy A2 $shown B1 $old B2 $old] $site]
+        continue
     }
-    set shown [gate nor2 fence_${bit}_read [list A $read_n B [lindex $fence_n $bit]] $site]
-    lappend answers $shown
-    rewire $load $pin [gate ao22 rdata_$bit [list A1 $answer A2 $shown B1 $source B2 $source] $site]
+    if {![string match NOR2* [master_of $first]] || [pin_net $first A] ne [pin_net $rdata QN]} {
+        error "fence_patch: rdata\[$bit\] is neither buffered nor held by a NOR2 of its QN"
+    }
+    set copy [pin_net $first B]
+    if {[unbuffered $copy] ne $answered} {
+        error "fence_patch: rdata\[$bit\] is held by [[driver $copy] getName], not by a copy of answered"
+    }
+    if {$answer_read_n eq ""} {
+        set read [gate inv fence_read [list A $read_n] $rdata_site]
+        set answer_read_n [gate nand2 answer_read_n [list A $answer_copy B $read] $rdata_site]
+    }
+    rewire $rdata D [gate oai22 rdata_$bit [list A1 $copy A2 [pin_net $rdata QN] B1 $answer_read_n B2 [lindex $fence_n $bit]] $site]
 }
 
 # DISPATCHER
@@ -613,8 +618,10 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # REPEATERS
 # Loads more than 40 um from their driver go onto a chain of spare buffers, the first beside the
 # driver and then one about every 90 um, so that no gate drives a long wire beside its near
-# loads. A scan input stays where it is. A step with no free buffer within 25 um of its site is
-# left out, and loads whose middle lies within 40 um of the driver take no chain.
+# loads. A scan input stays where it is. A step with no free buffer within 45 um of its site is
+# left out, and loads whose middle lies within 40 um of the driver take no chain. The spine's
+# islands stand about 44 um apart, so a radius of 25 um left steps between them without a
+# buffer, and one BUFx2 drove the read select 219 um (fence trial 5h).
 proc take_buffer {site} {
     lassign $site x y
     set best ""
@@ -630,7 +637,7 @@ proc take_buffer {site} {
             }
         }
     }
-    if {$best eq "" || $best_distance - ($best_kind eq "buf" ? 60 * $::dbu : 0) > 25 * $::dbu} {
+    if {$best eq "" || $best_distance - ($best_kind eq "buf" ? 60 * $::dbu : 0) > 45 * $::dbu} {
         return ""
     }
     return $best_kind
@@ -670,7 +677,10 @@ proc repeat {net} {
     lappend ::repeated [list [$net getName] $count [expr {round($length / double($::dbu))}]]
 }
 set repeated {}
-set checked [concat $access_data [list $load_n $answered $selected $selected_n $read $read_n $id] $answers $fence_d_n $fence_n]
+# answered is the base's net, which repair buffered already; moving its far loads onto spare
+# buffers put a slow BUFx4 into the base's own path to rdata (fence trial 5c), so it is left as
+# it is.
+set checked [concat $access_data [list $load_n $selected $selected_n $read_n $answer_copy] $answers $fence_d_n $fence_n]
 foreach net [lsort -unique $checked] {
     repeat $net
 }
