@@ -63,14 +63,18 @@ set resized [llength [dict get $changes resized]]
 puts [format "fence changes: %d cells added, %d removed, %d resized, %d moved" $added $removed $resized $moved]
 
 # LANDING GATES
-# A change in metal alone adds, removes, resizes and moves no cell.
+# A change in metal alone adds, removes, resizes and moves no cell. A pin over its slew,
+# capacitance or fanout limit stops it too, since sign-off's electrical check fails on it.
 set report [open [report_file fence_final_drc.rpt]]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
+set report [open [report_file fence_final_limits.rpt]]
+set limit_misses [regexp -all -line {\(VIOLATED\)\s*$} [read $report]]
+close $report
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "fence final gates: %d router markers, worst setup %.1f ps, worst hold %.1f ps, %d cells changed" \
-    $markers $setup $hold [expr {$added + $removed + $resized + $moved}]]
-if {$markers > 0 || $setup < 0 || $hold < 0 || $added + $removed + $resized + $moved > 0} {
-    error "the fence engine has router markers, negative slack or a changed cell"
+puts [format "fence final gates: %d router markers, %d pins over a limit, worst setup %.1f ps, worst hold %.1f ps, %d cells changed" \
+    $markers $limit_misses $setup $hold [expr {$added + $removed + $resized + $moved}]]
+if {$markers > 0 || $limit_misses > 0 || $setup < 0 || $hold < 0 || $added + $removed + $resized + $moved > 0} {
+    error "the fence engine has router markers, a pin over a limit, negative slack or a changed cell"
 }

@@ -621,12 +621,15 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # loads. A scan input stays where it is. A step with no free buffer within 45 um of its site is
 # left out, and loads whose middle lies within 40 um of the driver take no chain. The spine's
 # islands stand about 44 um apart, so a radius of 25 um left steps between them without a
-# buffer, and one BUFx2 drove the read select 219 um (fence trial 5h).
+# buffer, and one BUFx2 drove the read select 219 um (fence trial 5h). A BUFx2, or an AND2x2 or
+# OR2x2 with both inputs on the net, which drive as much, is taken only where no BUFx4 stands
+# 60 um nearer: with BUFx4 and BUFx2 alone the read select's NAND2 drove its chain's third
+# buffer directly, and sign-off found its slew at 365 ps (run signoff-11, mapping 5j).
 proc take_buffer {site} {
     lassign $site x y
     set best ""
     set best_distance 0
-    foreach kind {bufstrong buf} penalty {0 60} {
+    foreach kind {bufstrong buf and2 or2} penalty {0 60 60 60} {
         foreach inst [dict get $::free_spares $kind] {
             lassign [location $inst] sx sy
             set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty * $::dbu}]
@@ -637,7 +640,7 @@ proc take_buffer {site} {
             }
         }
     }
-    if {$best eq "" || $best_distance - ($best_kind eq "buf" ? 60 * $::dbu : 0) > 45 * $::dbu} {
+    if {$best eq "" || $best_distance - ($best_kind eq "bufstrong" ? 0 : 60 * $::dbu) > 45 * $::dbu} {
         return ""
     }
     return $best_kind
@@ -665,7 +668,8 @@ proc repeat {net} {
         set site [list [expr {round($x + ($tx - $x) * $step / double($count))}] [expr {round($y + ($ty - $y) * $step / double($count))}]]
         set kind [take_buffer $site]
         if {$kind eq ""} continue
-        set source [gate $kind [$net getName]_repeat_$step [list A $source] $site]
+        set pins [expr {$kind in {and2 or2} ? [list A $source B $source] : [list A $source]}]
+        set source [gate $kind [$net getName]_repeat_$step $pins $site]
         incr placed
     }
     if {!$placed} return
