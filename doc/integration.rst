@@ -543,9 +543,17 @@ nets beside the new wires, with routing on M2 to M7 and vias from VIA12 to
 VIA67. Their pins are unchanged, and they are not in the route stage's
 list.
 
-The fence revision is part of release 1.1 but is not signed off: its
-release runs pass every check but the sign-off command's equivalence
-check, which stays open (see Status).
+In release 1.2 the metal change is remade as mapping 5k on the rebuilt
+base. Sign-off's frozen check counts no cell added, removed, moved or
+resized and 316 nets routed again, and finds the base layers, the clock
+tree, the ports, pins and outline unchanged (run signoff-11). The DEF
+comparison and the table of layers above were made for mapping 4e and
+were not made again for 5k.
+
+A tile holds spare cells of its own from release 1.2 on (design
+specification, section Spare cells in the tile). They change nothing at
+the tile's boundary: its abstract, pins and outline are those of release
+1.1, and its timing views were written again from the new layout.
 
 Status
 ======

@@ -665,22 +665,22 @@ A late fix to a released engine is made in metal alone, with cells that
 the base already holds. The base top therefore carries 30 islands of
 spare cells, placed by the flow's spares stage after global placement and
 before the clock tree. Each island holds the cells that a small change to
-the top's control logic needs:
+the top's control logic needs (33 islands from release 1.2 on):
 
 ===========================  =====================  =========  =======
 Kind                         Cell                   An island  In all
 ===========================  =====================  =========  =======
-Scan flop                    SDFHx1                 2          66
-Two-input NAND and NOR       NAND2x1, NOR2x1        3 each     180
-Two-input AND and OR         AND2x2, OR2x2          1 each     60
-AOI21 and OAI21              AOI21x1, OAI21x1       2 each     120
-AOI22 and OAI22              AOI22x1, OAI22x1       2 and 1    90
-XOR and XNOR                 XOR2x1, XNOR2x1        1 each     60
-Multiplexer                  AO22x1                 2          60
-Inverter                     INVx1                  3          90
-Buffers                      BUFx2, BUFx4           1 and 2    90
-Hold delay                   HB3xp67                1          30
-Tie low                      TIELOx1                6          180
+Scan flop                    SDFHx1                 2          72
+Two-input NAND and NOR       NAND2x1, NOR2x1        3 each     198
+Two-input AND and OR         AND2x2, OR2x2          1 each     66
+AOI21 and OAI21              AOI21x1, OAI21x1       2 each     132
+AOI22 and OAI22              AOI22x1, OAI22x1       2 and 1    99
+XOR and XNOR                 XOR2x1, XNOR2x1        1 each     66
+Multiplexer                  AO22x1                 2          66
+Inverter                     INVx1                  3          99
+Buffers                      BUFx2, BUFx4           1 and 2    99
+Hold delay                   HB3xp67                1          33
+Tie low                      TIELOx1                6          198
 ===========================  =====================  =========  =======
 
 The kit has no two-input multiplexer cell, so AO22 with a spare inverter
@@ -694,20 +694,25 @@ one gate in the credit loop then cost about 55 ps there (runs fence-eco-1
 and fence-eco-2). The three islands beside the top ring
 node have two more scan flops each, on clk, beside their two on ring_clk,
 because a change to the ring node's write path needs flops in both
-domains. The 846 spare cells and 180 tie cells are 2.1% of the top's
-cells.
+domains. The 930 spare cells and 198 tie cells are about 2.3% of the top's
+cells. Release 1.1 had 30 islands (846 spare cells and 180 tie cells),
+without the three by the read data registers.
 
 .. image:: pictures/engine_spares.png
    :width: 100%
-   :alt: The placed spine with the 30 spare-cell islands highlighted, twelve in the dispatcher's fence at the west end
+   :alt: The placed spine with the 33 spare-cell islands highlighted, twelve in the dispatcher's fence at the west end
 
 The islands are placed by this rule:
 
 - twelve inside the dispatcher's fence, in three columns and four rows,
   because the credit check is the logic most likely to change and a
   change there must stay inside the fence to keep the loop short;
-- three beside the top registers and three beside the top ring node, each
-  8 um apart around the unit's mean cell position;
+- three beside the top registers, three beside the top ring node and
+  three beside the ring node's read data registers (rdata), each 8 um
+  apart around the unit's mean cell position. The rdata registers stand
+  about 200 um from the rest of the node, and without islands of their
+  own the fence revision's read logic took gates 35 to 45 um away, which
+  cost its read path up to 178 ps (runs/fence_eco.rst, trials 5f and 5g);
 - twelve along the rest of the spine, about 44 um apart, alternating
   between its north and south halves, which also give the buffers that a
   signal needs to cross the spine.
@@ -1171,18 +1176,25 @@ forcing puts into the credit loop take their spares first, each the nearest SLVT
 gate it stands for: a NAND2 in place of a choice's last inverter, an AO22 in place of a last
 AND2, and an OR2 after a choice whose last gate is neither. The old gate keeps its inputs and
 drives nothing. MIRROR's QN reaches the fence's gates through one spare buffer, and a select that
-repair had buffered is taken ahead of its buffers. Every spare flop holds its own value through
-an AOI22 of its QN, as the RTL's registers do, so the finished netlist's next state equals the
-RTL's register by register. The ring node's widened write path stands in the islands by the top
+repair had buffered is taken ahead of its buffers. Every spare flop holds its RTL register's own
+value: its D is an AOI22 of the complement of the next value and of the flop's QN, and each
+reader takes QN through a gate of the opposite sense, or through an inverter outside the credit
+loop. Release 1.1's mapping (4e) held 13 of the 22 registers in complement, and the sign-off
+command's equivalence check then paired none of the 22 spare flops with the synthesised
+netlist's registers; with every flop holding its register's value it pairs all of them (runs
+equiv-a-1 and equiv-c-1). The ring node's widened write path stands in the islands by the top
 ring node, where the only spare flops on ring_clk are, each flop with its gate beside it; its
-selects arrive through one spare buffer each, and the packet bits from the ring entry's own
-inverters through a spare buffer halfway, so no flop output drives a long wire. Where repair
-buffered rdata's old D across the spine, the read answer enters ahead of those buffers. On the
-third plan of spare cells, with SLVT gates in the dispatcher's fence, the credit loop keeps
-+12.4 ps against +32.9 ps in the mirroring revision, and the layout meets timing with +4.9 ps
-and no slew miss (run fence-eco-4, mapping 4e). On the first two plans, whose spares in the
-fence were RVT, the one forcing gate in the loop cost about 55 ps and the best mapping missed by
-35.7 ps (runs fence-eco-1 and fence-eco-2). All trials are recorded in ``runs/fence_eco.rst``.
+selects arrive through one spare BUFx4 each, and the packet bits from the ring entry flops' QN
+through a spare buffer halfway, so no flop output drives a long wire. The read path stands in
+the three islands by the rdata flops. A bit whose old D reaches rdata through repair's buffers
+takes an AO22 after them; a bit that rdata holds through a NOR2 of its QN and a copy of answered
+takes one OAI22 in that NOR2's place, so the late answered still passes one gate; and both take
+answered from a spare BUFx4 of the fence's own at the root of its buffer tree. In release 1.2
+(mapping 5k) the credit loop keeps +21.1 ps against +41.4 ps in the mirroring revision, and the
+layout meets timing with +9.9 ps and no slew miss. Mapping 4e, on release 1.1's base, kept
++12.4 ps against +32.9 ps (run fence-eco-4). On the first two plans of spare cells, whose spares
+in the fence were RVT, the one forcing gate in the loop cost about 55 ps and the best mapping
+missed by 35.7 ps (runs fence-eco-1 and fence-eco-2). All trials are recorded in ``runs/fence_eco.rst``.
 
 Tests
 -----

@@ -285,3 +285,111 @@ the write data's nets the buffers first and took the load select through a buffe
 near the top ring node then ran short, the misses moved to other nets, and the last trial missed
 setup by 65.4 ps. They kept the write path's gates where 3h had put them, away from the only
 ring_clk spare flops; trial 4a moved the gates to the flops instead.
+
+Release 1.2: every spare flop holds its register's own value (mapping 5)
+-------------------------------------------------------------------------
+
+Mapping 4e held 13 of the fence's 22 registers in complement: their AOI22 took the next value,
+so the flop stored its inverse and QN gave the value. The sign-off command's equiv check paired
+none of the 22 spare flops with the synthesised netlist's registers (runs release-3, release-4
+and equiv-retry-1). Mapping 5 makes every spare flop hold its RTL register's own value: each
+AOI22 on a D takes the complement of the next value, and each reader takes QN through a gate of
+the opposite sense or through an inverter outside the credit loop.
+
+- FENCE: the write data enters as a NAND2 of the written bit and the released reset in place of
+  the AND2, and the pair terms take the data's complement directly, with an inverter for the
+  true value in place of the one for the complement.
+- The address match: an inverter on the decode feeds the AOI22; the load enable takes the match
+  through an inverter on the flop's QN.
+- The ring node's write data: the held flop's AOI22 takes the ring entry flop's QN through a
+  spare buffer, the access flop's AOI22 takes the held flop's QN, and an inverter beside the
+  access flop gives the value to FENCE's write side.
+
+The flow's figures are its own at the final stage, and the credit loop's from ``make
+fence-timing``. Trials 5a are on release 1.1's layouts; 5b to 5j on the tile with spare cells
+(tile-9) and the base built on it (engine-9 with the 12 ps hold margin, then engine-10 with the
+three islands by rdata from trial 5h on).
+
+=====  ==========================================================================  ===============
+Trial  Change                                                                      Worst setup
+=====  ==========================================================================  ===============
+5a-1   the polarities above, the read path as in 4e (an AND2 of answered and the   -3.9 ps
+       read select ahead of each AO22)
+5a-2   the read path takes read & FENCE as a NOR2 of the read select's complement  +6.8 ps
+       and the FENCE flop's QN beside each AO22; the late answered passes the
+       AO22 alone (commit f069083)
+5b     5a-2 on engine-9: the read select took an inverter, a NOR2 and an           -53.1 ps, slew
+       inverter before its long wire; the write path's load select was buffered    373 ps
+       by a spare AND2 that drove three islands
+5c     the read select's complement as one NAND2; the four write-path selects      -6.1 ps
+       through spare BUFx4
+5d     answered, a base net, left out of the repeaters, which had put a spare      -134.7 ps,
+       BUFx4 into the base's own rdata path                                        slew 434 ps
+5e     no spare buffer at the rdata flops fed from the tree's root; each AO22      -61.5 ps
+       takes the nearest copy in answered's buffer tree
+5f     two spare BUFx4 of the fence's own at the root, so the base's tree keeps    -36.5 ps
+       its load (5e had slowed it by 44 ps)
+5g     the bits that rdata holds through a NOR2 of its QN take one OAI22 in that   -166.8 ps
+       NOR2's place; the nearest free NAND2 and OAI22 stood 35 and 45 um from the
+       rdata flops
+5h     on engine-10, whose three new islands stand by the rdata flops: all of the  -2.3 ps, slew
+       read logic beside the flops; a far bit takes an AO22 after its buffers      617 ps
+5i     a repeater step may take a spare buffer up to 45 um from its site (5h had   +7.7 ps
+       one BUFx2 driving the read select 219 um)
+5j     the read select's complement is the NAND2 of the match and id_selected's    +8.0 ps
+       QN; 5c to 5i had taken match & id_selected, and sign-off's equiv and rtl
+       failed 5i on the six rdata registers
+5k     a repeater step may take an AND2x2 or OR2x2 with both inputs on the net,    +9.9 ps
+       as it takes a BUFx2: in 5j no BUFx2 or BUFx4 was free within 45 um of the
+       read select's NAND2, which drove its chain's third buffer directly, and
+       sign-off's electrical check found that buffer's input at 365 ps of slew
+       (run signoff-11), which the flow's landing gates did not judge
+=====  ==========================================================================  ===============
+
+The committed mapping is 5k. The fence stage's landing gates now also stop on any pin over a
+slew, capacitance or fanout limit; with a maximum transition of 150 ps added to the constraints
+they stopped 5k's final stage on 1,001 pins, as they must. The read path's logic, in the three islands by the rdata flops:
+
+- a bit whose old D reaches rdata through repair's buffers takes an AO22 after them,
+  D = old | Xf & read & FENCE, with read & FENCE a NOR2 of the read select's complement and the
+  FENCE flop's QN;
+- a bit that rdata holds through a NOR2 of its QN and a copy X of answered takes one OAI22 in
+  that NOR2's place, D = !((X | QN) & (!(Xf & read) | FENCE_QN)), and the NOR2 then drives
+  nothing;
+- Xf is a spare BUFx4 of the fence's own at the root of answered's buffer tree, carried across
+  the spine by spare repeaters.
+
+Figures of 5k (engine-10, in the working checkout): 160 spare cells used (40 BUFx4, 1 BUFx2,
+23 NAND2, 10 NOR2, 2 AND2, 12 OR2, 17 INV, 5 AO22, 22 AOI22, 3 OAI22, 3 XOR2, 19 scan flops on clk
+and 3 on ring_clk); no cell added, removed, resized or moved; 0 router markers and no pin over a
+limit; flow setup +9.9 ps and hold +8.6 ps; credit loop +21.1 ps at SS and +19.6 ps at FF,
+against +41.4 ps in the mirroring revision.
+
+The two attempts at the sign-off command's equivalence check
+------------------------------------------------------------
+
+Attempt (a) is mapping 5. Each partial run below has its own ``--out``; the counts of
+registers without a partner are the check's own notes, which it prints whenever one side has
+any.
+
+==============  ======================  ==========================================================
+Run             Layout                  Result
+==============  ======================  ==========================================================
+equiv-a-1       5a-2 on release 1.1's   lock, equiv, frozen: PASS. equiv 12,615 of 12,615 next
+                layouts                 states proved; no register without a partner on either
+                                        side (release 1.1's mapping: 22 on each side); frozen 0
+                                        cells changed, 285 nets rerouted
+rtl-a-1         the same, without the   lock, rtl, equiv: PASS; rtl proves every register, so the
+                [[retimed]] list        moved-register list and the pending row were removed
+equiv-b-1       5i on engine-10         lock, crossings, frozen pass; equiv and rtl FAIL, 6 of
+                                        12,620 next states differ (rdata[0] to [5]): the read
+                                        select's sense was wrong
+equiv-c-1       5j on engine-10         lock, equiv, rtl, crossings, frozen: PASS. 12,620 of
+                                        12,620 next states proved in both; no register without a
+                                        partner; 0 cells changed, 318 nets rerouted
+==============  ======================  ==========================================================
+
+So the complement was what kept the check from pairing the flops: once each spare flop holds
+its register's value, the check pairs all 22 by their function although they keep their island
+names. Attempt (b), renaming the spare flops after the RTL's registers, was to be made only if
+(a) left flops unpaired, and was not made.

@@ -80,6 +80,18 @@ the tile, base and mirroring levels as before, and the fence level within 0.001 
 mode and corner, with 26,195 end points in func mode and a worst setup of +4.913 ps at SS in
 both sessions. Every mode's three files differ only in the reference pins and reset bounds.
 
+Release 1.2 layouts (handoff-5)
+-------------------------------
+
+After the tile took its spare cells (tile-9), the base was rebuilt on its views (engine-10), the
+mirroring revision remade on that base and the fence revision remade as mapping 5k, ``make handoff
+handoff-check`` ran again in the working checkout's build folder (not a clean clone), with the
+files of the commit that names release 1.2's layouts, and passed all 36 cases, each level within 0.001 ps in every mode and corner. In func mode
+at SS the plain SDC and the project's constraints gave the same worst setup: +43.629 ps in the
+base, +30.818 ps in the mirroring revision and +9.937 ps in the fence revision, over 26,159,
+26,179 and 26,201 end points. Every mode's three files differ only in the reference pins and
+reset bounds, and the check's self-tests failed as they must.
+
 Not checked
 -----------
 

@@ -693,3 +693,143 @@ cell area, without taps and macros.
      - 0 (deck, 432 of 2,160 windows)
      - n/a
      - :doc:`signoff`
+   * - tile-spares-1
+     - wmr_tile
+     - GDS and views with 26 spare islands at fixed places (two a bank channel at a third and two thirds, four 6 um outside the arbiters, two each by contexts, ring node and loader); arbitration loop +82.0, +93.7, +47.2 (requests, pointers, grants)
+     - +20.9
+     - 0
+     - +2.5 at FF (make tile-timing)
+     - 0
+     - 0
+     - n/a
+     - :doc:`tile_spares`
+   * - tile-spares-2
+     - wmr_tile
+     - least crowded sites, macros counted as full, no spacing between units; loop +85.7, +118.3, +72.2
+     - +33.0
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - n/a
+     - :doc:`tile_spares`
+   * - tile-spares-3
+     - wmr_tile
+     - the committed rule: macros left out of the crowding window, islands 14 um apart; loop +63.1, +91.9, +65.7
+     - +34.5
+     - 0
+     - +10.8 at FF
+     - 0
+     - 0
+     - n/a
+     - :doc:`tile_spares`
+   * - tile-9
+     - wmr_tile
+     - tile-spares-3 rebuilt with the committed scripts, same views; 728 spare and 156 tie cells; utilization 57.42% with the spares, 57.09% without
+     - +34.5
+     - 0
+     - +10.8 at FF
+     - 0
+     - 0
+     - 8,128.7 (sign-off)
+     - :doc:`tile_spares`
+   * - engine-9
+     - wmr_engine, mirroring, fence
+     - base on tile-9's views with 8 ps hold margin on global routes: final hold -2.0 ps at SS (scan hop into g_queue[5]) and -0.3 ps at FF (ld_tvalid); with a 12 ps margin +2.3 ps; fence trials 5b to 5g on it (:doc:`fence_eco`)
+     - +42.0
+     - 0
+     - -2.0, then +2.3
+     - 0
+     - 0
+     - n/a
+     - ``flow/engine_global_route.tcl``
+   * - engine-10
+     - wmr_engine, mirroring, fence
+     - base with 33 spare islands (three by rdata) and the 12 ps margin; ECO 192 cells added, 0 moved, 3 removed, 25 resized; credit loop +126.2 base, +41.4 mirroring; fence mapping 5j +19.3
+     - +41.4 base, +30.8 ECO, +8.0 fence
+     - 0
+     - +8.8, +8.7, +8.6
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`
+   * - equiv-a-1
+     - fence revision
+     - sign-off --only lock,equiv,frozen on mapping 5a-2 over release 1.1's layouts: PASS, 12,615 of 12,615 next states proved, no register without a partner, 0 cells changed, 285 nets rerouted
+     - +6.8 (flow)
+     - 0
+     - +7.2
+     - 0
+     - n/a
+     - n/a
+     - :doc:`fence_eco`
+   * - rtl-a-1
+     - fence revision
+     - sign-off --only lock,rtl,equiv, the same layout without the [[retimed]] list and the pending row: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`fence_eco`
+   * - equiv-b-1
+     - fence revision
+     - sign-off --only lock,equiv,frozen,crossings,rtl on trial 5i: equiv and rtl FAIL, 6 of 12,620 next states differ (rdata[0] to [5], the read select's sense)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`fence_eco`
+   * - equiv-c-1
+     - fence revision
+     - the same checks on mapping 5j: PASS, 12,620 of 12,620 next states proved in equiv and rtl, no register without a partner, 0 cells changed, 318 nets rerouted
+     - +8.0 (flow)
+     - 0
+     - +8.6
+     - 0
+     - n/a
+     - n/a
+     - :doc:`fence_eco`
+   * - signoff-10
+     - wmr_tile
+     - whole sign-off run with --record on tile-9 in the working checkout: SIGNOFF PASS, 28 passed, figures written to runs/signoff.csv
+     - +37.7
+     - 0
+     - +10.2 at FF
+     - 0
+     - 0 (deck)
+     - 8,128.7
+     - :doc:`signoff`
+   * - signoff-11
+     - base, mirroring, fence
+     - partial runs with --record of every check that gives a recorded figure but drc, on engine-10 and mapping 5j; all passed; figures written to runs/signoff.csv; not signed off
+     - +33.6 base, +34.0 ECO, +24.6 fence (5k)
+     - 0
+     - +10.6, +10.6, +10.8
+     - 0
+     - not run
+     - n/a
+     - :doc:`signoff`
+   * - handoff-5
+     - all four sets
+     - make handoff and make handoff-check on mapping 5k in the working build: 36 cases passed, every level within 0.001 ps; not a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`handoff`
+   * - fence-eco-5
+     - wmr_engine, fence
+     - trials 5a-1 to 5k (:doc:`fence_eco`): every spare flop holds its register's own value; the committed mapping 5k uses 160 spare cells, changes no cell, and its final stage now stops on any pin over a limit (seen to stop on 1,001 pins with a 150 ps transition limit added); credit loop +21.1 at SS, +19.6 at FF; fence own checks pass (flat timing +9.9 setup, +8.6 hold; proof EQUIVALENT; grant traces 0 mismatching cycles)
+     - +9.9
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0
+     - n/a
+     - :doc:`fence_eco`

@@ -477,3 +477,39 @@ in four runs of about 231,300 checks each, 0 mismatching cycles) with the broken
 broken RTL failing, the floorplan check, and the credit loop at +117.6 ps in the base, +32.9 ps
 in the mirroring revision and +12.4 ps in the fence revision (loop credit min slack +11.9 ps at
 FF).
+
+Release 1.2: the tile with spare cells (signoff-10)
+---------------------------------------------------
+
+``signoff run signoff/wmr_tile.toml -j 6 --record`` ran in the working checkout on tile-9 and
+passed in 29 minutes::
+
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +37.7 ps at SS and hold +10.2 ps at FF (release 1.1: +34.1 and +9.3 ps), workload power
+94.22 mW (94.03), cell area 8,128.7 um² (7,970.5), and the tile's rows of ``runs/signoff.csv``
+were written again. The deck passed on the whole tile.
+
+Release 1.2: the engine's recorded figures (signoff-11)
+--------------------------------------------------------
+
+On engine-10, the mirroring revision remade on it and the fence revision's mapping, partial runs
+with ``--record`` of every check that gives a recorded figure but drc (lock, bench, size,
+placement, routing, power, slack, clocks, electrical, constrained, exceptions, sdc, corners,
+parasitics, frozen and goals), each with its own ``--out``, wrote the engine's rows of
+``runs/signoff.csv`` again:
+
+==============  ==============  ==============  ==========  ======================================
+Revision        Setup at SS     Hold at FF      Power       Result
+==============  ==============  ==============  ==========  ======================================
+base            +33.6 ps        +10.6 ps        597.14 mW   15 passed
+mirroring       +34.0 ps        +10.6 ps        597.22 mW   16 passed; 192 cells added, 0 moved,
+                                                            3 removed, 25 resized
+fence, 5j       +22.2 ps        +10.5 ps        597.24 mW   FAIL on electrical: one pin at 365 ps
+                                                            of slew (spare_24_bufstrong_0/A)
+fence, 5k       +24.6 ps        +10.8 ps        597.24 mW   19 passed, with equiv, rtl and
+                                                            crossings; 316 nets rerouted
+==============  ==============  ==============  ==========  ======================================
+
+The slew miss of 5j came from its repeater chain, and 5k mends it (``runs/fence_eco.rst``). The
+run on 5k also took equiv, rtl and crossings.
