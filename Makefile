@@ -19,6 +19,7 @@ include eco/fence.mk
 include eco/fence/tests.mk
 include eco/fence/layout.mk
 include flow/handoff.mk
+include flow/budget.mk
 
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
