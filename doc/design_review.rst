@@ -15,6 +15,11 @@ design specifications. The tile fence revision was reviewed once in the
 same way, from the requirements, the interface specification and the
 sections of the design specification that its figures cite. Rows 24 to 32
 are the cases that review worked through, and rows 33 to 38 its faults.
+The timing budget of the 1.25 GHz grade was reviewed once before any
+layout of the grade, from the requirements, the grade's limits, the
+design specification and the reports that the budget quotes. Rows 39 to
+52 are its findings. No layout of the grade exists yet, so none of them is
+checked by a run; the last column names the run that is to check it.
 
 The last column names the testbench run, harness or flow run that checks
 each case. Every testbench run named in rows 1 to 23 and the grant-trace
@@ -550,3 +555,73 @@ partly tested, the row says which part is not.
        opening sentence speaks of the pair's queries.
      - fence runs fence_far_tiles and fence_serving, which sends queries
        for tiles 6 and 7 while tile 1 is reloaded, passed
+   * - 39
+     - The budget took the credit loop as the free counters alone and put the mirroring revision's worst loop path (free[8] to the skid buffer's control_from_entry, +30.8 ps) under the dispatcher.
+     - high
+     - The budget classes the loop by both ends (free counters and skid buffer). The base loop is at -12.6 ps and the mirroring loop at -70.1 ps at 0.8 ns.
+     - make grade-budget, run budget-1 (done); the loop at 0.8 ns on the grade's base and ECO: not yet run
+   * - 40
+     - SLVT was named as the lever on every class, but the collector's paths from r_tready and the mirroring loop are SLVT and strong already, and the 1.2 ECO's 25 resized cells are swaps to SLVT.
+     - high
+     - The budget names sizing of the loop's launching flops, tighter placement in the dispatcher's fence and a pair comparison out of the loop's path as the top's levers.
+     - a sizing and placement trial of the grade's base with a 0.8 ns period: not yet run
+   * - 41
+     - Two tile classes were named after their end registers' units: the worst "context update" is the arbitration loop setting a context to STEP, and the worst "crossbar" path is stage A's arithmetic into the return registers.
+     - medium
+     - The classes are now stage P, stage A, the arbitration loop (request, state, grant and pointer registers), stage X, the result port, the register port and the loader, each with its worst path in the report.
+     - make grade-budget, run budget-1 (done)
+   * - 42
+     - Useful skew was offered for the P stage, which feeds stage A, itself failing, and skew does not help a register loop.
+     - medium
+     - The budget limits skew to the r_tready capture registers and the macros' clock, within hold at FF and the 40 ps window of the clocks check.
+     - a skew trial with hold at FF in every mode and sign-off's clocks and slack checks: not yet run
+   * - 43
+     - The table left out classes that fail at 0.8 ns: the tile's loader path, the context clock-gate enables and the mirroring revision's rdata path.
+     - medium
+     - They are in the table.
+     - make grade-budget, run budget-1 (done)
+   * - 44
+     - The port rows counted every port path below 100.9 ps though port paths lose only 50.9 or 56.1 ps, and the single-corner session read r_tready 2.2 ps better than the flow's report.
+     - medium
+     - The counts are marked as upper bounds and the port rows taken 2 to 3 ps worse.
+     - a per-port report and sign-off's slack check with the grade's constraints: not yet run
+   * - 45
+     - The grade's constraints, sign-off configurations and bench clock were not planned. Both levels' constraints hold the 1.11 GHz period and budgets as numbers, and the bench runs at 0.9009 ns.
+     - high
+     - The budget lists them as work of the grade.
+     - sign-off's sdc, constrained and exceptions checks on the grade's configurations: not yet run
+   * - 46
+     - Flat timing across the levels and the tile's timing views were missing; flat setup and hold read a few ps below each level's own figures.
+     - medium
+     - The budget lists new tile views before the top is closed, and flat timing in every mode.
+     - make flat-timing on the grade's layouts: not yet run
+   * - 47
+     - Hold was quoted from the functional mode alone and left out the port inputs and the room that more hold buffers need in the bank channels.
+     - medium
+     - The budget quotes sign-off's hold over every mode and names the ports, scan hops and macro inputs.
+     - hold at FF in every mode, with a utilization report, after the SLVT swaps: not yet run
+   * - 48
+     - The ECO's cell budget at the grade was not worked out: 192 of the 250 cells are used at 1.11 GHz, and the loop needs 70 ps more.
+     - high
+     - The budget names the cost of moving the pair comparison out of the loop.
+     - an ECO trial on the grade's base with sign-off's frozen, goals and slack checks: not yet run
+   * - 49
+     - IR drop was estimated for the tile only, and the power check's workload runs at the bench's 1.11 GHz clock.
+     - medium
+     - The budget names both levels and the bench clock.
+     - sign-off's power and ir checks with the bench at 0.8 ns: not yet run
+   * - 50
+     - Some figures were unsupported: stage P rests on the macros' typical-only timing, and the SLVT shares cited no run.
+     - low
+     - Stage P is marked as an estimate and the SLVT share names its run.
+     - none needed
+   * - 51
+     - The budget said nothing of the rule that one RTL serves both grades, and that the fence revision is not made at this grade.
+     - low
+     - Both are stated.
+     - none needed
+   * - 52
+     - The clock gates' enable checks were not a class of their own.
+     - low
+     - They are a class; 4 end points fall below zero at 0.8 ns.
+     - make grade-budget, run budget-1 (done)

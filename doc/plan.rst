@@ -884,6 +884,103 @@ flops. In stage P the macro's clock-to-output is 218 ps, or 240 ps after
 the derate, which leaves about 610 ps for the mask, the 64-bit popcount
 and the registers (estimate).
 
+Timing budget of the 1.25 GHz grade
+-----------------------------------
+
+The 1.25 GHz grade keeps the RTL, floorplan, outlines, macros and bench
+and closes the core clock at 0.8 ns at SS. The fence revision is not made
+at this grade. Every register-to-register path loses 100.9 ps. The query
+and result ports keep half of the period, so their budget falls from 450
+to 400 ps and a path from or to such a port loses 50.9 ps; the loader's
+falls from 400 to 355.2 ps, and its paths lose 56.1 ps. The tile's ports
+keep half of the period only once the tile's constraints take the grade's
+period, which they do not yet (both levels' constraints hold 900.9 ps and
+the 1.11 GHz budgets as numbers). Scan, the ring clock and the
+uncertainties do not change, but the bounds that follow the core period
+do: the crossings' one-period bound and the reset and ready bounds lose
+50 to 100 ps of their present +297 to +551 ps.
+
+We start from release 1.2's finished levels. ``make grade-budget`` (run
+budget-1) sorts the end points below 100.9 ps by class, by their end
+points and for the loop by both ends, and gives each class's worst path at
+SS in the functional mode:
+
+=====================================  ======  =======  =========  ==========
+Class                                  Level   Worst    At 0.8 ns  End points
+=====================================  ======  =======  =========  ==========
+Stage P: word read and popcount        tile    +34.5    -66.4      77
+Stage A into the return registers      tile    +50.0    -50.9      47
+Arbitration loop: request to state,    tile    +43.4    -57.5      106
+grant and pointer registers
+Stage X from the grant registers       tile    +62.5    -38.4      29
+Result port select                     tile    +66.1    -34.8      54
+Register port step counters            tile    +68.2    -32.7      27
+Loader write path                      tile    +88.2    -12.7      1
+Context clock-gate enables             tile    +88.5    -12.4      4
+Ports into the top (r_tready first)    base    +43.6    -7.3       266
+Ports out of the top (r_tdata)         base    +52.1    +1.2       138
+Credit loop (free counters and skid)   base    +88.3    -12.6      2
+Credit loop (free counters and skid)   ECO     +30.8    -70.1      62
+Ring node read data (rdata)            ECO     +99.6    -1.3       1
+=====================================  ======  =======  =========  ==========
+
+Slack is the flow's own in ps, extracted, with propagated clocks. Stage P
+starts at the word macro, whose timing is typical only, so its row is an
+estimate. The port rows count every port path below 100.9 ps, so their
+counts are upper bounds. For r_tready the flow's two-corner report reads
++41.4 ps, 2.2 ps below this single-corner session, so the port rows are
+taken 2 to 3 ps worse than shown. The mirroring revision's port rows
+equal the base's within 0.2 ps. Hold at FF is +10.2 ps in the tile and
++10.6 ps in the base at sign-off over every mode (runs signoff-10 and
+signoff-11); the port inputs (ld_tvalid +11.2 ps, the tile's rg_addr
++12.8 ps) and the scan hops are the closest.
+
+Where the time comes from:
+
+- In the tile, SLVT and sizing on the failing classes. Stage P's gates
+  are RVT, LVT and a few SLVT now; the other classes are to be read the
+  same way before they are swapped. We take the gain on stage P as the
+  first measurement (estimate until then). About 8,000 cells would move,
+  which brings the tile from 3.7% SLVT (1,949 of 53,170 cells, own layout
+  check of run fence-eco-5) to about 19%, against the cap of 32%.
+- Stronger drivers where a flop launches a long crossbar wire: tile-9's
+  worst request path started at a return register left at x1 drive,
+  165 ps from clock to output.
+- Placement of each bank's pipeline against its macros, with stage P's
+  flops and popcount beside the word macro's pins.
+- In the top, the collector's paths from r_tready and the mirroring
+  loop's gates are SLVT and strong already, so SLVT gives nothing there.
+  The loop's launching flops (u_dispatcher.free, SDFHx1 LVT, 127.5 ps
+  from clock to output) can be upsized, its cells placed tighter in the
+  dispatcher's fence, and the ECO's pair comparison, which stands in
+  series with the credit check, must move out of the loop's path. That
+  costs cells: the 1.2 ECO adds 192 of the 250 it may add or move.
+- Useful skew helps little. Stage P feeds stage A, which fails too, and a
+  register loop gains nothing from it. The r_tready capture registers may
+  take a later leaf, and the macros an earlier clock, within hold at FF
+  and the clocks check's window, which is 40 ps at 0.8 ns.
+
+Costs. SLVT leaks several times more than LVT, and dynamic power rises
+with the clock by 12.6%, so we expect the engine's workload power to
+rise from 597 mW to about 700 mW (estimate), once the bench and the power
+check run at the grade's clock. Static IR drop rises with it, in the tile
+(1.06% in release 1.1) and at the top (0.49%), against 1.5% a level.
+Faster cells shorten hold paths too, so hold repair will need more
+buffers on scan hops, port inputs and the macros' inputs, partly in the
+6 um bank channels, and the 12 ps hold margin on the top's global routes
+stays.
+
+The grade also needs its own constraints (the period and the port
+budgets as settings), sign-off configurations for the tile, the base and
+the ECO, tile timing views written from the grade's tile before the top
+is closed, and flat timing across the levels in every mode at SS and FF.
+
+RTL changes come last. Both grades share one RTL, so a change reopens the
+1.11 GHz grade's release and records too. Each would need a report that
+shows a path cannot close otherwise, must keep every bank's grant trace
+cycle-exact, the one-cycle arbitration and the six cycles from grant to
+the next request, and reruns the bench, coverage and mutant draw.
+
 Shard mirroring revision
 ========================
 

@@ -833,3 +833,13 @@ cell area, without taps and macros.
      - 0
      - n/a
      - :doc:`fence_eco`
+   * - budget-1
+     - wmr_tile, base, mirroring
+     - make grade-budget on tile-9, engine-10 and its ECO: end points below 100.9 ps by class at SS, func, with the worst path of each (design specification, section Timing budget of the 1.25 GHz grade)
+     - +34.5 tile, +43.6 base, +30.8 ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``build/budget``
