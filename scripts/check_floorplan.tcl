@@ -93,11 +93,13 @@ proc clock_port {net} {
 
 # SCAN CHAINS
 # A chain runs from scan_in[j] through scan flops to scan_out[j]. Repair may put buffers or
-# inverter pairs between a QN and the next SI, so each link is searched through those cells.
+# inverter pairs between a QN and the next SI, so each link is searched through those cells, up
+# to 16 deep: the mirroring revision's chain 25 reaches its scan_out through 7 buffers across
+# the spine.
 proc chain_link {net output} {
     set frontier [list $net]
     set seen [dict create]
-    for {set depth 0} {$depth < 6} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set following {}
         foreach current $frontier {
             if {[dict exists $seen [$current getName]]} continue
