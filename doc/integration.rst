@@ -558,17 +558,21 @@ the tile's boundary: its abstract, pins and outline are those of release
 Status
 ======
 
-Release 1.1 (commit e4a902e) holds the tile and three revisions of the
-engine. One ``make signoff`` with release runs in a clean clone at that
-commit signed off the tile, the base and the mirroring revision on the
-spare-cell base, with every own check passing on all three revisions
-(run release-4). The fence revision passed every check there but the
-sign-off command's equivalence check, which stays open: the command
-pairs registers by name, and none of the spare flops that hold the
-fence's registers with the synthesised netlist's. The project's own
-proof of the finished netlist against the fence RTL stands in (``make
-fence-layout-equivalence``, EQUIVALENT). Its hand-off set was built and
-checked in run handoff-4.
+Release 1.2 (commit d1dd043) holds the tile, now with spare cells of its
+own, and three revisions of the engine. One ``make signoff`` with release
+runs in a clean clone at that commit signed off all four: the tile, the
+base, the mirroring revision and the fence revision (run release-5). The
+fence revision's metal change is mapping 5k, whose spare flops each hold
+their register's own value, so the sign-off command's equivalence check
+pairs them with the synthesised netlist's registers. Every own check
+passed in that call but the mirroring revision's floorplan check, whose
+scan chain tracer stopped at 6 buffers on chain 25; with a limit of 16 it
+passed on the same layout (run release-5b). The hand-off sets were built
+and checked in run handoff-5.
+
+Release 1.1 (commit e4a902e) signed off the tile, the base and the
+mirroring revision; its fence revision passed every check but the
+sign-off command's equivalence check (run release-4).
 
 Earlier, both revisions and the tile were signed off in release 1.0, built from
 commit 941d8c1. One ``make signoff`` with release runs passed in full in

@@ -843,3 +843,33 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - ``build/budget``
+   * - lock-1
+     - all four configurations
+     - sign-off --only lock in the working checkout at the release files: PASS on each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff`
+   * - release-5
+     - tile, base, mirroring, fence
+     - one make signoff SIGNOFF_FLAGS=--release in a clean clone at d1dd043, from nothing, 2 h 56 min: SIGNOFF PASS wmr_tile (28), wmr_engine (29), wmr_engine-eco (30), wmr_engine-fence (30); lock not applicable outside the locked folder; every own check passed but eco-check-floorplan, whose chain tracer stopped at 6 buffers
+     - +37.7 tile, +33.6 base, +34.0 ECO, +24.6 fence
+     - 0
+     - +10.2, +10.6, +10.6, +10.8
+     - 0
+     - 0 (deck)
+     - 8,128.7 tile
+     - :doc:`signoff`
+   * - release-5b
+     - mirroring
+     - make eco-check-floorplan again in the clone of release-5 on the same layout, with the chain tracer's limit at 16 (commit 3c0c3c3): 25 passed, chain 25 traced over 6,029 flops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`signoff`

@@ -513,3 +513,38 @@ fence, 5k       +24.6 ps        +10.8 ps        597.24 mW   19 passed, with equi
 
 The slew miss of 5j came from its repeater chain, and 5k mends it (``runs/fence_eco.rst``). The
 run on 5k also took equiv, rtl and crossings.
+
+Release run of release 1.2 (release-5)
+---------------------------------------
+
+One ``make signoff RUN_CPUS=0-14 THREADS=7 SIGNOFF_CORES=14 SIGNOFF_PAIR_CORES=7
+SIGNOFF_FLAGS=--release`` ran in a clean clone at commit d1dd043, with a new build folder. It
+started at 02:31 and ended after 2 h 56 min with make's status 2, because the one own check below failed::
+
+    SIGNOFF PASS wmr_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wmr_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS wmr_engine-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS wmr_engine-fence: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The clone stood outside the folder that holds the locked files, so the lock check had nothing
+to compare there and reported itself not applicable. Run lock-1 ran ``--only lock`` on all four
+configurations in the working checkout at the same files, and each passed.
+
+Every record check passed against ``runs/signoff.csv``. Sign-off setup and hold are +37.7 and
++10.2 ps in the tile, +33.6 and +10.6 ps in the base, +34.0 and +10.6 ps in the mirroring
+revision and +24.6 and +10.8 ps in the fence revision. Static IR drop is 0.99% in the tile and
+0.49% at the top, workload power 94.22 mW in the tile and 597.1, 597.2 and 597.2 mW in the three
+revisions, and the deck passed on every level.
+
+Every own check passed in the same call but one: ``eco-check-floorplan`` failed on the mirroring
+revision's chain 25, whose last flop reaches scan_out[25] through 7 buffers across the spine,
+while the check followed a scan link through 6 at most. The chain's scan shift passed in the
+same call. Commit 3c0c3c3 raises the limit to 16; the check was run again in the same clone on
+the same layout, with that one script changed, and passed 25 items, with chain 25 traced over
+its 6,029 flops (run release-5b). The other own checks in the call: scan shift and four-state on
+every revision, the own layout checks with their self-tests, flat timing (base +34.5 ps setup
+at SS and +8.8 ps hold at FF, mirroring +30.8 and +8.7 ps, fence +9.9 and +8.6 ps), the
+equivalence tool's proofs of the tile's and the three revisions' finished netlists (each
+EQUIVALENT), the grant traces of the three revisions with every broken reference failing, the
+base's floorplan check, and the credit loop at +126.2 ps in the base, +41.4 ps in the mirroring
+revision and +21.1 ps in the fence revision (+19.6 ps at FF).
