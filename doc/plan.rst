@@ -792,7 +792,7 @@ corner, between the hub and the north banks (run tile-spares-3).
 In the sixteen bank islands and the four arbiter islands every gate and
 buffer is SLVT, the threshold that a bank's or an arbiter's loop takes;
 elsewhere they are RVT, and the flops and hold delay cells are RVT
-everywhere. That adds 460 SLVT cells, and the finished tile's SLVT
+everywhere. That adds 500 SLVT cells, and the finished tile's SLVT
 share is 3.7% of its cells, against the cap of 32% (own layout check of
 run release-5). The spare flops take clk at the
 tile's clock pin, ahead of every clock gate, and scan_en, so they are
