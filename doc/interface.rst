@@ -174,12 +174,13 @@ Bits     Ring packet field
 =======  ======================================================
 47       Response: 0 request, 1 response
 46       Write
-45:44    Status of a response: 0 OK, 1 CORE_RESET, 2 NO_TARGET
+45:44    Status of a response: 0 OK, 1 CORE_RESET, 2 NO_TARGET;
+         ignored in a request
 43:40    Target: 0 top, 1 to 6 tile 0 to 5, 7 to 15 no target
 39:32    Register address
 31:0     Write data in a write request, read data in an OK read
          response, zero in every other response that the engine
-         forms
+         forms; ignored in a read request
 =======  ======================================================
 
 A request moves in at a rising edge of ring_clk when ring_in_valid and
@@ -202,7 +203,9 @@ Event                               Ring cycle
 ==================================  ==========================================
 NO_TARGET response, or a packet     k+8 exactly
 with bit 47 set, on ring_out
-OK response for targets 0 to 6      About k+12, depending on the phase of clk
+OK response for targets 0 to 6      k+12 or k+13 at the func clocks,
+                                    depending on the phase of clk, and later
+                                    with a slower clk
 CORE_RESET response                 k+8 to about k+12
 ring_in_ready high again            The cycle after ring_out_valid
 ==================================  ==========================================
@@ -244,12 +247,13 @@ Address  Name      Access  Content
 other              R       Zero
 =======  ========  ======  ===========================================
 
-A read gives the state in the cycle in which the request is in the tile's
-input register. Writes to tile registers are ignored, and the tile answers
-them with rg_ack and zero data, so the ring answers OK. Error results
-count in ANSWERED and take no steps, so an idle tile's STEPS is eight
-times the OK results it sent since reset. Results for tiles 6 and 7 count
-in tile 0.
+Every STATUS bit and counter changes at the end of the cycle of its event,
+and a read gives them as they stand at the start of the cycle in which the
+request is in the tile's input register. Writes to tile registers are
+ignored, and the tile answers them with rg_ack and zero data, so the ring
+answers OK. Error results count in ANSWERED and take no steps, so an idle
+tile's STEPS is eight times the OK results it sent since reset. Results
+for tiles 6 and 7 count in tile 0.
 
 Tile ports
 ==========

@@ -179,7 +179,8 @@ both look at the state flops as they are at the start of the cycle.
   every context IDLE. Data beats are then consumed one a cycle as they
   arrive, and admission resumes in the cycle after the TLAST beat is
   consumed. The tile takes every header that reaches it, since it does not
-  know its own index, and drops a data beat that arrives outside a packet.
+  know its own index. It consumes and drops a data beat that arrives
+  outside a packet, and returns its credit like any other beat.
 
 The grant-trace harness reads two registers of instance u_hub in wmr_tile,
 whose names and meanings are fixed:
