@@ -339,8 +339,8 @@ The depths follow from these round trips:
 Top size
 --------
 
-The top was first estimated at 30,000 cells. The routed engine of run
-engine-5 holds 48,588, so we derive the planned size from the units as
+The requirements estimate the top at 30,000 cells. The routed engine of
+run engine-5 holds 48,588, so we derive the planned size from the units as
 synthesized and from the cells that the layout adds to them.
 
 The engine was synthesized again with every top unit kept as a module of
@@ -415,10 +415,15 @@ therefore::
 
 We plan the top at 48,200 cells, the sum rounded to the nearest hundred,
 with no margin added. Setup repair and the rebuilt gates give 4,933 of the
-additions, and they change from one layout to the next. The cell check
-holds the top within 20% of the plan, which is 37,760 to 56,640 cells, and
-the engine within 20% of six tiles at 50,000 and the top, 347,200. It judges
-the routed engine, or the placed one until the engine is routed.
+additions, and they change from one layout to the next.
+
+The cell check holds each level within 20% of the requirements' estimates:
+the tile to 40,000 to 60,000 cells, the top to 24,000 to 36,000, and the
+engine, about 330,000, to 264,000 to 396,000. It judges the routed engine,
+or the placed one until the engine is routed. The planned top lies 61%
+above its estimate, for the reasons above, so the check fails on the top
+and the miss stands open in the pending list. The sign-off limits allow
+the top 60,000 cells.
 
 Clocks, resets and modes
 ========================

@@ -873,3 +873,23 @@ cell area, without taps and macros.
      - n/a
      - n/a
      - :doc:`signoff`
+   * - cells-1
+     - tile, base, mirroring, fence
+     - rebuild from committed files in the working checkout, then every revision's own checks with the cell check at the requirements' estimates: top 48,184 (48,373 in the mirroring and fence revisions) against 30,000 +- 20%, open; tile 53,170 and engine 367,204 pass; the check fails with an empty pending list
+     - +34.5 (flat)
+     - 0
+     - +8.8 (flat, FF)
+     - 0
+     - 0
+     - 8,128.7 tile
+     - :doc:`signoff`
+   * - release-own-1
+     - wmr_tile
+     - sign-off command's release run on the tile of cells-1 with the own row engine_top_cells listed: SIGNOFF PASS, 29 passed
+     - +37.7
+     - 0
+     - +10.2
+     - 0
+     - 0 (deck)
+     - 8,128.7
+     - :doc:`signoff`

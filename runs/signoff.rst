@@ -548,3 +548,44 @@ equivalence tool's proofs of the tile's and the three revisions' finished netlis
 EQUIVALENT), the grant traces of the three revisions with every broken reference failing, the
 base's floorplan check, and the credit loop at +126.2 ps in the base, +41.4 ps in the mirroring
 revision and +21.1 ps in the fence revision (+19.6 ps at FF).
+
+Cell check against the requirements' estimates (cells-1, release-own-1)
+-----------------------------------------------------------------------
+
+The own cell check holds each level within 20% of the requirements' estimates: 50,000 cells in
+the tile, 30,000 in the top and about 330,000 in the engine. Before this, it held the top to the
+design specification's plan of 48,200 (commit 3830846) and the engine to 348,200, and release-5
+passed it on those figures. The top misses its estimate, so ``signoff/pending`` lists it under
+the own key ``engine_top_cells``.
+
+Run cells-1 rebuilt the tile, the base, the mirroring ECO and the fence change from committed
+files in the working checkout (``make layout``, ``make own-checks``, ``make eco-own-checks`` and
+``make fence-own-checks``, ``THREADS=7``). The layouts gave release-5's cell counts::
+
+    pass  tile_cells  tile: 53,170 standard cells against 50,000 +- 20%
+    OPEN  engine_top_cells  top: 48,184 standard cells against 30,000 +- 20% [open: ...]
+    pass  engine_cells  top and 6 tiles: 367,204 standard cells against 330,000 +- 20%
+    own layout checks: OPEN
+
+The mirroring and fence revisions gave 48,373 top cells and 367,393 in all, with the same
+verdicts, and both ``make eco-own-checks`` and ``make fence-own-checks`` ended with status 0.
+With an empty pending list the check fails on the top and exits 1::
+
+    FAIL  engine_top_cells  top: 48,184 standard cells against 30,000 +- 20%
+    14 passed, 1 failed
+    own layout checks: FAIL
+
+Flat timing on the rebuilt base matched release-5: setup +34.5 ps at SS and hold +8.8 ps at FF
+in func.
+
+Run release-own-1 was a release run of the sign-off command on the rebuilt tile, in the working
+checkout, with the row above in ``signoff/pending``, to see whether a row of the project's own
+bars a release::
+
+    SIGNOFF PASS wmr_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 49 minutes on four jobs beside the revisions' own checks. Lock passed, the record check
+passed against ``runs/signoff.csv``, and the figures equal release-5's: setup +37.7 ps, hold
++10.2 ps, 94.22 mW and 0.99% drop. The sign-off command read the row and did not count it, so a
+row of the project's own leaves its release verdict as it is. No engine run was made with the
+row listed.

@@ -6,8 +6,10 @@ import sys
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = (53.0, 59.0)
 CHANNEL_LIMIT_UM = 10.0
+# The requirements' estimates: 50,000 cells a tile, 30,000 in the top and about 330,000 placed
+# cells in the engine. Each count must lie within CELL_BAND of its estimate.
 CELL_BAND = 0.20
-CELL_ESTIMATES = {"tile": 50000, "top": 48200, "all": 348200}
+CELL_ESTIMATES = {"tile": 50000, "top": 30000, "all": 330000}
 TILE_MASTER = "wmr_tile"
 TILE_COUNT = 6
 CONTEXTS = 40
