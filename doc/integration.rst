@@ -218,10 +218,8 @@ The two clocks are asynchronous, and the engine synchronizes every
 crossing itself. Both are timed with 27 ps of setup and 8 ps of hold
 uncertainty, which must cover the chip's jitter.
 
-In functional mode clk may run at any frequency up to 1.11 GHz, also
-below ring_clk's, and every rule of the interface specification holds.
-Only the first-read claim of its section Reloading a fenced tile needs clk
-at least 8/3 as fast as ring_clk.
+In functional mode clk may run at any frequency from 8/3 of ring_clk's
+up to 1.11 GHz, and every rule of the interface specification holds.
 
 The engine builds its own clock tree from each clock pin. Its timing
 views give the insertion delay as clock tree paths from the pin to the

@@ -206,7 +206,8 @@ with bit 47 set, on ring_out
 OK response for targets 0 to 6      k+12 or k+13 at the func clocks,
                                     depending on the phase of clk, and later
                                     with a slower clk
-CORE_RESET response                 k+8 to about k+12
+CORE_RESET response                 k+8 to about k+12 at the func clocks,
+                                    and later with a slower clk
 ring_in_ready high again            The cycle after ring_out_valid
 ==================================  ==========================================
 
