@@ -562,30 +562,37 @@ Status
 ======
 
 Release 1.2 (commit d1dd043) holds the tile, now with spare cells of its
-own, and three revisions of the engine. One ``make signoff`` with release
-runs in a clean clone at that commit signed off all four: the tile, the
-base, the mirroring revision and the fence revision (run release-5). The
-fence revision's metal change is mapping 5k, whose spare flops each hold
-their register's own value, so the sign-off command's equivalence check
-pairs them with the synthesised netlist's registers. Every own check
-passed in that call but the mirroring revision's floorplan check, whose
-scan chain tracer stopped at 6 buffers on chain 25; with a limit of 16 it
-passed on the same layout (run release-5b). The hand-off sets were built
-and checked in run handoff-5.
+own, and three revisions of the engine. The requirements' rule: "The
+design is signed off when one such run gives SIGNOFF PASS at every level
+and those scripts pass." Release 1.2 is not signed off, because the own
+row engine_top_cells stands open in signoff/pending. One ``make signoff``
+with release runs in a clean clone at that commit gave SIGNOFF PASS for
+all four: the tile, the base, the mirroring revision and the fence
+revision (run release-5). The own cell check, which holds each level to
+the requirements' estimate within 20%, fails on the top of every revision:
+48,184 cells in the base and 48,373 in the mirroring and fence revisions,
+against at most 36,000 (run cells-1). The fence revision's metal change is
+mapping 5k, whose spare flops each hold their register's own value, so the
+sign-off command's equivalence check pairs them with the synthesised
+netlist's registers. In that call the cell check still held the top to a
+planned figure and passed; the mirroring revision's floorplan check
+failed, its scan chain tracer stopping at 6 buffers on chain 25, and with
+a limit of 16 it passed on the same layout (run release-5b). Every other
+own check passed in that call. The hand-off sets were built and checked in
+run handoff-5.
 
-Release 1.1 (commit e4a902e) signed off the tile, the base and the
-mirroring revision; its fence revision passed every check but the
+Release 1.1 (commit e4a902e) got SIGNOFF PASS for the tile, the base and
+the mirroring revision; its fence revision passed every check but the
 sign-off command's equivalence check (run release-4).
 
-Earlier, both revisions and the tile were signed off in release 1.0, built from
-commit 941d8c1. One ``make signoff`` with release runs passed in full in
-a clean clone at that commit (run signoff-6). Release 1.0.1 (commit
-67e0df9) has the same layouts, rebuilt equal in run handoff-2, so those
-verdicts stand for it. Its hand-off sets carry the plain SDC described
-under Constraints, and were built and checked in run handoff-2. The
-engine-level proof that the mirroring revision with MIRROR clear equals
-the base gave no answer. Proofs of the changed units and a check of the
-top's wiring show it instead (``make eco-composition``, run
-eco-composition-1), and the design specification's section Shard
-mirroring revision gives their assumptions and what they leave
-unchecked.
+Earlier, release 1.0, built from commit 941d8c1, got SIGNOFF PASS for both
+revisions and the tile. One ``make signoff`` with release runs passed in
+full in a clean clone at that commit (run signoff-6). Release 1.0.1
+(commit 67e0df9) has the same layouts, rebuilt equal in run handoff-2, so
+those verdicts stand for it. Its hand-off sets carry the plain SDC
+described under Constraints, and were built and checked in run handoff-2.
+The engine-level proof that the mirroring revision with MIRROR clear
+equals the base gave no answer. Proofs of the changed units and a check of
+the top's wiring show it instead (``make eco-composition``, run
+eco-composition-1), and the design specification's section Shard mirroring
+revision gives their assumptions and what they leave unchecked.
